@@ -1119,8 +1119,9 @@ Surviving mutants
 
 The mutant runs of ``signoff run --only bench,mutants`` at commit bcd678e
 catch 26 of 30 drawn mutants and 19 of 20 in control logic at the top, and
-27 of 30 and 19 of 20 at the partition. The survivors were each reproduced
-in a copy of the RTL and are left with these reasons.
+27 of 30 and 19 of 20 at the partition, and the partition's full sign-off at
+dca4603 (RTL of ad62277) drew the same partition survivors. The survivors
+were each reproduced in a copy of the RTL and are left with these reasons.
 
 .. list-table::
    :header-rows: 1

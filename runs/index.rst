@@ -110,3 +110,43 @@ did not produce the figure.
      - -
      - 1,571,205
      - :doc:`2026-12-22-top-route`
+   * - trial: clock leaves, shift hold, routed-wire repair
+     - ``brx_lane``
+     - sign-off timing checks (scratch build)
+     - -0.082
+     - -0.082
+     - 0.030
+     - 0
+     - 0
+     - 335,129
+     - :doc:`2026-12-22-partition-trial`
+   * - full sign-off
+     - ``brx_lane``
+     - sign-off (dca4603)
+     - 0.311
+     - 0
+     - -0.109
+     - 0
+     - 0
+     - 342,483
+     - :doc:`2026-12-22-full-signoff`
+   * - full sign-off
+     - ``brx_top``
+     - sign-off (dca4603)
+     - -0.681
+     - -33.85
+     - -0.015
+     - 0
+     - 0
+     - 1,648,533
+     - :doc:`2026-12-22-full-signoff`
+   * - trial: top routed-wire repair
+     - ``brx_top``
+     - sign-off without DRC and rtl (scratch)
+     - -0.446
+     - -2.45
+     - -0.092 (shift)
+     - 0
+     - 0
+     - 1,650,280
+     - :doc:`2026-12-22-top-eco-trial`

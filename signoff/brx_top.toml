@@ -91,3 +91,15 @@ scheme = "other"
 from = ["core_rst_n", "lane*_rst_n"]
 to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
 reason = "raw resets into each partition, which synchronizes them in every domain it clears; its own crossing check covers them"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["frame0_tid[0]", "frame1_tid[0]"]
+reason = "the two engines share the bonding groups by parity, and tid is {group, engine}: bit 0 of each stream's tid is its engine's number"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: the slave starts a transfer on htrans[1] (NONSEQ or SEQ) and serves both alike, so htrans[0] is not read"
+

@@ -13,52 +13,59 @@ AXI4-Stream ports. Configuration and counters sit behind an AHB-Lite slave.
 The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`).
 
-![brx_top placed: four lane partitions along the south edge, the top's strip with its two window banks along the north edge](runs/brx_top_place.png)
+![brx_top routed (full sign-off run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size with all 18 SRAMs. The partition is routed to GDS and its sign-off
-has run three times with a few timing and electrical misses open
-(`runs/2026-12-22-lane-route.rst`); the top's detailed routing converged with
-no violation (`runs/2026-12-22-top-route.rst`), and its sign-off has not run. The full
-sign-off has not yet given SIGNOFF PASS at any level. The project's own
-checks of Gray-bus delay and spread, clock insertion and skew, in-order
-latency, four-state reset and scan shift are written and pass on the
-partition; flat timing across the hierarchy and the IR-drop split are not
-written yet. The full sign-off runs that will list each miss in
-`signoff/pending` have not completed.
+The design is **not signed off**. The full sign-off run of
+commit dca4603 (`runs/2026-12-22-full-signoff.rst`) rebuilt both levels to
+GDS in 3 h 29 min and ended `SIGNOFF FAIL` at both: the partition on one
+hold and one slew miss at an SRAM's data pins, the top on setup (-0.681 ns),
+hold, shift-mode port skew and output hold, slew and capacitance on a few
+long nets, the RTL comparison of one recoded register bit, and the
+partition's result. Seven of the nine own checks passed; the flat clock
+trees and flat timing did not. DRC, LVS, equivalence with the synthesized
+netlist, crossings, IR drop, power, the bench, coverage, mutants and
+gate-level simulation passed at both levels.
 
-The top-level testbench (eleven runs) passes at both levels,
-with coverage of 98.5% of lines and 96.8% of branches at the top. The mutant
-bars (85% of 30 drawn, 70% of 20 in control logic) are met at both levels:
-the partition catches 27 of 30 and 19 of 20. The mutants that survive are
-listed with their reasons in `doc/spec.rst` (Verification).
+The RTL is frozen at commit ad62277. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline that 56% utilization gives, recorded in `doc/spec.rst` (Floorplan),
+is the one to be fixed: partitions of 1,145.76 x 1,617.84 um in a die of
+4,743.36 x 2,385.18 um.
 
-The partition has 13,047 logic cells at `N_PAIRS` = 14, the top 48,712 of its
-own against the plan's 18,000 (`doc/spec.rst`, Levels, says why). The RTL is
-not frozen.
+Every miss of the last full run stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`), from commit f26df24 unless the record says otherwise. Placed timing is
-with ideal clocks; the partition's routed timing is extracted.
+Figures come from `make signoff` at commit dca4603 (partition configuration
+of f7aecdb), recorded in `runs/2026-12-22-full-signoff.rst`, unless the row
+names another run. Timing is extracted, with 5% OCV and the locked
+uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, `func`, partition | >= 0 ns | +0.018 ns routed, extracted | `runs/2026-12-22-lane-route.rst` |
-| Hold, fast corner, `func`, partition | >= 0 ns | +0.014 ns routed, extracted | `runs/2026-12-22-lane-route.rst` |
-| Setup, slow corner, `func`, top | >= 0 ns | +0.151 ns placed | `runs/2026-12-22-placement.rst` |
-| Core insertion / skew | <= 5.1 / 0.8 ns | partition alone: 2.716 / 0.787 ns (slow), flat figure not measured yet | `runs/2026-12-22-lane-gray-and-clocks.rst` |
-| Lane and fabric insertion / skew | <= 2.7 / 0.5 ns | lane_clk in the partition: 0.852 / 0.108 ns (slow); fabric not measured yet | `runs/2026-12-22-lane-gray-and-clocks.rst` |
-| Gray pointer datapath / spread | <= 5.0 / 1.5 ns | partition: 0.405 / 0.354 ns (slow), 0.164 / 0.148 ns (fast) | `runs/2026-12-22-lane-gray-and-clocks.rst` |
-| In-order cell latency | <= 20 core cycles | 13 inside a frame, 18 for an end-of-frame cell | `runs/2026-12-22-sim-checks.rst` |
-| Lane throughput | 53 lane clocks per cell | 53.000 | bench run `workload` |
-| Burst from one group's backlog | <= 1.0 cycle per word | 1.000 | bench run `workload` |
-| Partition utilization | 56% | 57.7% routed | `runs/2026-12-22-lane-route.rst` |
-| Channels between partitions | <= 40 um | 39.84 um | `runs/2026-12-22-placement.rst` |
-| Outline | about 2:1 | 4,574.40 x 2,302.02 um (1.99) | `runs/2026-12-22-placement.rst` |
-| Static IR drop | <= 3% (1.5% a level) | not measured yet | |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +0.311 / -0.681 ns | full sign-off |
+| Hold slack, fast, both modes (partition / top) | 0 ns | -0.109 / -0.155 ns | full sign-off |
+| Core clock insertion, flat, slow | 5.1 ns | 5.671 ns | full sign-off, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 1.461 ns | full sign-off, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 3.165 / 0.514 ns | full sign-off, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 1.280 / 0.358 ns | full sign-off, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 66 / 58 ps | full sign-off |
+| Port skew in shift (partition / top) | 1.5 ns | 0.434 / 3.655 ns | full sign-off |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.821 / 1.003 ns | full sign-off, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | full sign-off, check-latency |
+| Partition utilization, routed | 56% | 55.6% | full sign-off, check-outline |
+| Channels between partitions | 40 um | 39.84 um | full sign-off, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | full sign-off, check-outline |
+| Static IR drop, partition / top / sum | 1.5% / 1.5% / 3% | 0.320% / 1.184% / 1.383% | full sign-off, check-ir |
+| Power on the workload run (top, partitions included) | - | 64.09 mW | full sign-off |
+| Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | full sign-off |
+| Line / branch coverage, top | 90% / 90% | 99.19% / 98.22% | full sign-off |
+| Mutants caught (partition / top) | locked bars | 27 of 30 / 26 of 30 | full sign-off |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | full sign-off, check-scan |
+| Control outputs unknown after reset | none | none | full sign-off, check-xprop |
+| DRC / LVS (both levels) | clean | clean | full sign-off |
 
 ## Building and checking
 
@@ -73,20 +80,30 @@ The test command is
     make ci
 
 which `.ci/run` calls on every landing. It runs the reference model's
-tests, `signoff run --only lock,design,bench` at both levels, the
-partition's flow through global placement (failing on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the floorplan and scan check on the placed partition,
-and `signoff run --early` at both levels.
+tests, `signoff run --only lock,design,bench,coverage,mutants` at both
+levels (coverage must reach 90% of lines and branches), the partition's
+flow through global placement (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply), the floorplan and scan check on the placed partition, and
+`signoff run --early` at both levels.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the two Murphi models of the sequence window (outside CI) |
-| `make lane` | `brx_lane` through every stage built so far |
-| `make top` | `brx_top` through every stage built so far |
-| `make signoff` | every level from a clean checkout, then the sign-off |
+| `make lane`, `make top` | each level through every stage to GDS, a stage again only when its inputs changed |
+| `make signoff` | every level from a clean build to GDS, `signoff run` at both levels, then every own check; writes `build/signoff/own_checks.txt` with each check's result and the run's duration |
+| `make handoff` | GDS, netlist, SPEF, LEF, Liberty for each corner and the SDC of both modes for each level, in `build/handoff/` |
+| `make check-latency` | in-order cell latency on the RTL, inside a frame and at end of frame, against 20 core cycles |
+| `make check-xprop` | four-state reset simulation in Icarus: no control output unknown after each reset |
+| `make check-scan` | scan shift through every chain of a level's final netlist (`SCAN_LEVEL=brx_top` for the top) |
+| `make check-gray` | every Gray pointer bus: datapath and spread with clocks, both corners, flat at the top |
+| `make check-clocks` | insertion and skew of every clock at every flop and SRAM pin, both corners, flat at the top |
+| `make check-flat` | flat timing of the top with the four partitions' netlists and parasitics, both modes, slow and fast |
+| `make check-ir` | static IR drop of each level against 1.5% and their sum against 3% |
+| `make check-outline` | the routed partition's utilization, the channels, the outline and the row of partitions |
 
-Build results go to `build/`, which is not committed. Run records are in
-`runs/`.
+These own checks cover what the sign-off command does not measure; each was
+seen to fail on a bad input (`runs/`). Build results go to `build/`, which
+is not committed. Run records are in `runs/`.
