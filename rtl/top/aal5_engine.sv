@@ -223,9 +223,14 @@ module aal5_engine #(
         previous_word <= eng_data;
     end
 
+    // 48 x cells + 40 always ends in 4'b1000, and only the upper bits are registered
+    logic [12:0] limit_upper;
+
     always_ff @(posedge limit_clk) begin
-        frame_limit <= {cells_current, 5'd0} + {1'b0, cells_current, 4'd0} + 17'd40;
+        limit_upper <= {1'b0, cells_current, 1'b0} + {2'b0, cells_current} + 13'd2;
     end
+
+    assign frame_limit = {limit_upper, 4'b1000};
 
     // trailer check
     logic [15:0] trailer_length;
