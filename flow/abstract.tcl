@@ -17,6 +17,8 @@ close $handle
 set ::clock_tree_built 1
 read_sdc $model_sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.0 -gndc_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner] \
+  -cc_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   [file join $views $::env(DESIGN)_$corner.lib]
 

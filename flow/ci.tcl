@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db [file join $::env(RESULTS) 3_place.odb]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 
 set block [ord::get_db_block]
 set failures {}

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db [file join $::env(RESULTS) 3_scan.odb]
 read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Liberty's fanout limit of 8 holds on the tree too, so leaves gather at most 8 sinks. A

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 if {!$::env(ECO_REPAIR)} {

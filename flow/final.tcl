@@ -12,11 +12,14 @@ write_db [file join $::env(RESULTS) 6_final.odb]
 write_def [file join $::env(RESULTS) 6_final.def]
 write_verilog [file join $::env(RESULTS) 6_final.v]
 
-# timing on extracted parasitics, the one extraction read into every corner
+# extracted parasitics, nominal for the hand-off and scaled for each corner as sign-off scales them
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS) 6_final.spef]
-write_spef $spef
-foreach corner $::env(CORNERS) {
+write_spef [file join $::env(RESULTS) 6_final.spef]
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor 1.0 -gndc_factor $factor -cc_factor $factor
+  set spef [file join $::env(RESULTS) 6_final_$corner.spef]
+  write_spef $spef
   read_spef -corner $corner $spef
 }
 set stage 6_final

@@ -3,7 +3,7 @@ read_db [file join $::env(RESULTS) 4_shift.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Crowding Metal2 with pin access slows detailed routing, so the global router leaves more
@@ -65,6 +65,14 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS)
 
 # diodes on the nets that break the antenna rule, from the global route
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+
+# The diodes load nets that the repair above has already judged, so slew and capacitance are
+# repaired again with them.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) 5_1_congestion_diodes.rpt]
 check_placement -verbose
 global_connect
 

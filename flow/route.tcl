@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db [file join $::env(RESULTS) 5_1_grt.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db [file join $::env(RESULTS) 3_place.odb]
 read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db [file join $::env(RESULTS) 4_cts.odb]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # In shift mode one test clock drives the early lane trees and the late core tree, so paths

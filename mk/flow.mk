@@ -68,7 +68,7 @@ handoff: abstract-lane abstract-top
 	rm -rf $(HANDOFF)
 	for level in brx_lane brx_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final.spef \
+	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final*.spef \
 	    $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib constraints/$$level.*.sdc \
 	    $(HANDOFF)/$$level/; \
 	done
@@ -199,7 +199,7 @@ define stage
 	fi
 endef
 
-STAGE_SCRIPTS = flow/load.tcl flow/report.tcl
+STAGE_SCRIPTS = flow/load.tcl flow/rc.tcl flow/report.tcl
 SYNTH_SETTINGS = DESIGN RTL_FILES RTL_MACROS SYNTH_BLACKBOXES SYNTH_LIB SYNTH_MACRO_LIBS DONT_USE_CELLS \
   ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
 FLOORPLAN_SETTINGS = MACRO_LEFS SLOW_LIBS FAST_LIBS CORNERS OUTLINE CORE_UTILIZATION GROWTH DIE_ASPECT \
@@ -240,7 +240,7 @@ flow-cts:
 	$(call stage,4_cts,4_cts.odb,$(RESULTS)/3_scan.hash flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
 
 flow-shift-hold:
-	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl $(SDC_SHIFT),HOLD_MARGIN DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
+	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),HOLD_MARGIN DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
 
 flow-global-route:
 	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)
