@@ -815,7 +815,8 @@ Floorplan
 
 The outline is computed by the floorplan script from the synthesized
 netlists of both levels and is fixed at RTL freeze. The figures below are
-from ``make signoff`` at commit dca4603, on the RTL frozen at ad62277.
+from ``make signoff`` at commit 50283bc, on the RTL frozen at ad62277 with
+the one change since (c0668ac, the AAL5 engines' frame limit).
 
 Partition area
    The partition's SRAMs take 656,263 um2. Its synthesized cells take
@@ -826,10 +827,10 @@ Partition area
 
 Top strip area
    The strip holds the top's own cells and SRAMs in the same way: 159,347 um2
-   of SRAM, 993,339 um2 of cells and 198,931 um2 for scan flops, with the
+   of SRAM, 993,589 um2 of cells and 198,931 um2 for scan flops, with the
    same growth and utilization, 3.20 mm2 in all. The plan gave the strip
    400 um for 18,000 cells, and the top's synthesized size (see Levels)
-   makes it 680.5 um tall over the row of partitions.
+   makes it 680.6 um tall over the row of partitions.
 
 Die
    The four partitions sit in a row along the south edge with 40 um channels

@@ -150,3 +150,23 @@ did not produce the figure.
      - 0
      - 1,650,280
      - :doc:`2026-12-22-top-eco-trial`
+   * - full sign-off, corners' wire capacitance
+     - ``brx_lane``
+     - sign-off (50283bc)
+     - 0.966
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 337,077
+     - :doc:`2026-12-22-rc-factors-signoff`
+   * - full sign-off, corners' wire capacitance
+     - ``brx_top``
+     - sign-off (50283bc)
+     - -0.343
+     - -1.036
+     - -0.001
+     - 0
+     - 0
+     - 1,650,168
+     - :doc:`2026-12-22-rc-factors-signoff`

@@ -13,58 +13,62 @@ AXI4-Stream ports. Configuration and counters sit behind an AHB-Lite slave.
 The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`).
 
-![brx_top routed (full sign-off run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
+![brx_top routed (full sign-off run of 50283bc): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
 
 ## Status
 
-The design is **not signed off**. The full sign-off run of
-commit dca4603 (`runs/2026-12-22-full-signoff.rst`) rebuilt both levels to
-GDS in 3 h 29 min and ended `SIGNOFF FAIL` at both: the partition on one
-hold and one slew miss at an SRAM's data pins, the top on setup (-0.681 ns),
-hold, shift-mode port skew and output hold, slew and capacitance on a few
-long nets, the RTL comparison of one recoded register bit, and the
-partition's result. Seven of the nine own checks passed; the flat clock
-trees and flat timing did not. DRC, LVS, equivalence with the synthesized
-netlist, crossings, IR drop, power, the bench, coverage, mutants and
+The design is **not signed off**. The latest full sign-off run, of commit
+50283bc (`runs/2026-12-22-rc-factors-signoff.rst`), rebuilt both levels to
+GDS in 3 h 37 min. The partition is `SIGNOFF OPEN` on one pin over its
+capacitance limit. The top is `SIGNOFF FAIL` on three lane input nets over
+the antenna ratio, and open on setup at seven clock-gate enables
+(-0.343 ns), one hold endpoint (-0.001 ns), the shift mode's port skew and
+output hold, slew on the `scan_mode` net, and the partition's result. Seven
+of the nine own checks passed; the flat core clock tree (insertion and
+skew) and flat setup did not. DRC, LVS, equivalence, the register
+comparison, crossings, IR drop, power, the bench, coverage, mutants and
 gate-level simulation passed at both levels.
 
 The RTL is frozen at commit ad62277. From then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
-outline that 56% utilization gives, recorded in `doc/spec.rst` (Floorplan),
-is the one to be fixed: partitions of 1,145.76 x 1,617.84 um in a die of
-4,743.36 x 2,385.18 um.
+reason from a report, a review or a failing test, named in its commit. One
+change has followed: c0668ac registers only bits 16 to 4 of the AAL5
+engines' frame limit, whose bit 3 synthesis had tied to 1, which failed the
+top's register comparison. The outline that 56% utilization gives, recorded
+in `doc/spec.rst` (Floorplan), is the one to be fixed: partitions of
+1,145.76 x 1,617.84 um in a die of 4,743.36 x 2,385.18 um.
 
 Every miss of the last full run stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit dca4603 (partition configuration
-of f7aecdb), recorded in `runs/2026-12-22-full-signoff.rst`, unless the row
-names another run. Timing is extracted, with 5% OCV and the locked
-uncertainties.
+Figures come from `make signoff` at commit 50283bc, recorded in
+`runs/2026-12-22-rc-factors-signoff.rst`, unless the row names another run.
+Timing is extracted, with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +0.311 / -0.681 ns | full sign-off |
-| Hold slack, fast, both modes (partition / top) | 0 ns | -0.109 / -0.155 ns | full sign-off |
-| Core clock insertion, flat, slow | 5.1 ns | 5.671 ns | full sign-off, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 1.461 ns | full sign-off, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 3.165 / 0.514 ns | full sign-off, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 1.280 / 0.358 ns | full sign-off, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 66 / 58 ps | full sign-off |
-| Port skew in shift (partition / top) | 1.5 ns | 0.434 / 3.655 ns | full sign-off |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.821 / 1.003 ns | full sign-off, check-gray |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +0.966 / -0.343 ns | full sign-off |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.041 / -0.001 ns | full sign-off |
+| Output hold in shift, fast (top) | 0 ns | -0.234 ns | full sign-off |
+| Core clock insertion, flat, slow | 5.1 ns | 5.261 ns | full sign-off, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 1.234 ns | full sign-off, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.569 / 0.463 ns | full sign-off, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 1.131 / 0.304 ns | full sign-off, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 58 / 60 ps | full sign-off |
+| Port skew in shift (partition / top) | 1.5 ns | 0.692 / 3.579 ns | full sign-off |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.975 / 1.131 ns | full sign-off, check-gray |
 | In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | full sign-off, check-latency |
-| Partition utilization, routed | 56% | 55.6% | full sign-off, check-outline |
+| Partition utilization, routed | 56% | 55.3% | full sign-off, check-outline |
 | Channels between partitions | 40 um | 39.84 um | full sign-off, check-outline |
 | Die aspect | 2:1 (1.9 to 2.1) | 1.989 | full sign-off, check-outline |
-| Static IR drop, partition / top / sum | 1.5% / 1.5% / 3% | 0.320% / 1.184% / 1.383% | full sign-off, check-ir |
-| Power on the workload run (top, partitions included) | - | 64.09 mW | full sign-off |
+| Static IR drop, partition / top / sum | 1.5% / 1.5% / 3% | 0.405% / 1.272% / 1.526% | full sign-off, check-ir |
+| Power on the workload run (top, partitions included) | - | 62.23 mW | full sign-off |
 | Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | full sign-off |
 | Line / branch coverage, top | 90% / 90% | 99.19% / 98.22% | full sign-off |
 | Mutants caught (partition / top) | locked bars | 27 of 30 / 26 of 30 | full sign-off |
 | Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | full sign-off, check-scan |
 | Control outputs unknown after reset | none | none | full sign-off, check-xprop |
+| Antenna (partition / top) | clean | clean / 3 nets | full sign-off |
 | DRC / LVS (both levels) | clean | clean | full sign-off |
 
 ## Building and checking
