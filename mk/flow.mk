@@ -68,7 +68,7 @@ handoff: abstract-lane abstract-top
 	rm -rf $(HANDOFF)
 	for level in brx_lane brx_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final*.spef \
+	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final.spef $(FLOW_BUILD)/$$level/6_final_slow.spef $(FLOW_BUILD)/$$level/6_final_fast.spef \
 	    $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib constraints/$$level.*.sdc \
 	    $(HANDOFF)/$$level/; \
 	done

@@ -98,7 +98,7 @@ Other targets:
 | `make model` | the two Murphi models of the sequence window (outside CI) |
 | `make lane`, `make top` | each level through every stage to GDS, a stage again only when its inputs changed |
 | `make signoff` | every level from a clean build to GDS, `signoff run` at both levels, then every own check; writes `build/signoff/own_checks.txt` with each check's result and the run's duration |
-| `make handoff` | GDS, netlist, SPEF, LEF, Liberty for each corner and the SDC of both modes for each level, in `build/handoff/` |
+| `make handoff` | GDS, netlist, SPEF (nominal, and slow and fast at sign-off's capacitance factors), LEF, Liberty for each corner and the SDC of both modes for each level, in `build/handoff/` |
 | `make check-latency` | in-order cell latency on the RTL, inside a frame and at end of frame, against 20 core cycles |
 | `make check-xprop` | four-state reset simulation in Icarus: no control output unknown after each reset |
 | `make check-scan` | scan shift through every chain of a level's final netlist (`SCAN_LEVEL=brx_top` for the top) |
