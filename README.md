@@ -20,8 +20,8 @@ registers are in `doc/interface.rst`).
 The design is **not signed off**. The latest full sign-off run, of commit
 50283bc (`runs/2026-12-22-rc-factors-signoff.rst`), rebuilt both levels to
 GDS in 3 h 37 min. The partition is `SIGNOFF OPEN` on one pin over its
-capacitance limit. The top is `SIGNOFF FAIL` on three lane input nets over
-the antenna ratio, and open on setup at seven clock-gate enables
+capacitance limit. The top is `SIGNOFF OPEN` on three lane input nets over
+the antenna ratio, setup at seven clock-gate enables
 (-0.343 ns), one hold endpoint (-0.001 ns), the shift mode's port skew and
 output hold, slew on the `scan_mode` net, and the partition's result. Seven
 of the nine own checks passed; the flat core clock tree (insertion and
