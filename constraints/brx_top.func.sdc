@@ -71,14 +71,22 @@ set_output_delay {*}$fabric_outside -max 4.0 [get_ports {scan_out[23]}]
 # raw resets into their synchronizers, here and in the partitions
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
 set core_reset_synchronizers [get_cells {u_core_reset.stage* u_csr_bridge.u_core_reset_fabric.stage*}]
-set fabric_reset_synchronizers [get_cells {u_fabric_reset.stage* u_csr_bridge.u_fabric_reset_core.stage*}]
 set core_reset_pins [get_pins [lmap partition $partitions {string cat $partition /core_rst_n}]]
 # core_rst_n asserts asynchronously in the core domain, the bridge's fabric half and each partition: bounded, no hold check
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [concat $core_reset_synchronizers $core_reset_pins]
 set_false_path -hold -from [get_ports core_rst_n] -to [concat $core_reset_synchronizers $core_reset_pins]
-# fabric_rst_n asserts asynchronously in the fabric domain and the bridge's core half: bounded, no hold check
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports fabric_rst_n] -to $fabric_reset_synchronizers
-set_false_path -hold -from [get_ports fabric_rst_n] -to $fabric_reset_synchronizers
+# fabric_rst_n is the bus's HRESETn, released on a fabric_clk edge and clearing fabric flops only:
+# the AHB-Lite input budget, with recovery and removal checked at each flop
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_outside -max 9.0 [get_ports fabric_rst_n]
+# the bridge's core half takes the fabric reset from a fabric register into a synchronizer, and
+# its running level goes back into one of the fabric half: bounded, no hold check
+set fabric_released [get_cells u_csr_bridge.fabric_released_reg]
+set core_running [get_cells u_csr_bridge.u_fabric_reset_sync.stage2_reg]
+set_max_delay 5.0 -ignore_clock_latency -from $fabric_released -to [get_clocks core_clk]
+set_false_path -hold -from $fabric_released -to [get_clocks core_clk]
+set_max_delay 5.0 -ignore_clock_latency -from $core_running -to [get_clocks fabric_clk]
+set_false_path -hold -from $core_running -to [get_clocks fabric_clk]
 foreach lane {0 1 2 3} {
   # a lane reset asserts asynchronously in its partition's synchronizers: bounded, no hold check
   set_max_delay 5.0 -ignore_clock_latency -from [get_ports lane${lane}_rst_n] -to [get_pins u_lane${lane}/lane_rst_n]

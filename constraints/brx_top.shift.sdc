@@ -37,14 +37,14 @@ set_output_delay {*}$scan_outside -min 0.0 $held_outputs
 set_output_delay {*}$scan_outside -max 20.0 $held_outputs
 
 # register bridge between the fabric tree and the later core tree
-set fabric_side [get_cells {u_csr_bridge.request_fabric_reg u_csr_bridge.request_tag_reg u_csr_bridge.held_*}]
-set core_capture [get_cells {u_csr_bridge.u_request_sync.stage1_reg u_csr_bridge.access_*_core* u_csr_bridge.access_tag_reg}]
+set fabric_side [get_cells {u_csr_bridge.request_fabric_reg u_csr_bridge.request_tag_reg u_csr_bridge.held_* u_csr_bridge.fabric_released_reg}]
+set core_capture [get_cells {u_csr_bridge.u_request_sync.stage1_reg u_csr_bridge.access_*_core* u_csr_bridge.access_tag_reg u_csr_bridge.u_fabric_reset_sync.stage1_reg}]
 set core_side [get_cells {u_csr_bridge.ack_core_reg u_csr_bridge.ack_tag_reg u_csr_bridge.ack_rdata*}]
 set fabric_capture [get_cells {u_csr_bridge.u_ack_sync.stage1_reg u_csr_bridge.access_rdata* u_csr_bridge.fabric_state* u_csr_bridge.request_fabric_reg u_csr_bridge.access_done_reg u_csr_bridge.access_error_reg}]
-# The request and its held address, data and tag reach flops that take their scan input while
-# scan_en is high, so their D paths are never captured and have no hold check. check-scan shifts
-# every chain of the final netlists with these flops on them and fails on any bit taken from D.
-# Bounded as in func.
+# The request and its held address, data and tag, and the fabric reset register, reach flops that
+# take their scan input while scan_en is high, so their D paths are never captured and have no
+# hold check. check-scan shifts every chain of the final netlists with these flops on them and
+# fails on any bit taken from D. Bounded as in func.
 set_max_delay 5.0 -ignore_clock_latency -from $fabric_side -to $core_capture
 set_false_path -hold -from $fabric_side -to $core_capture
 # the acknowledge and its held read data and tag reach flops that take their scan input, as above

@@ -3,13 +3,20 @@ Integration notes
 
 Coquille-BRX is delivered as the hard macro ``brx_top``, which contains four
 placements of the hard partition ``brx_lane``. The chip instantiates
-``brx_top`` once, with its north edge toward the packet buffer and its south
-edge toward the transceiver pads. No view has been released yet, so the
-figures in these notes are the plan's estimates unless they name the run
-that gave them.
+``brx_top`` once, unrotated (R0), with its north edge toward the packet
+buffer and its south edge toward the transceiver pads.
+
+The design is not signed off (see What is not signed off). The views and
+figures in these notes come from the full sign-off run of commit 50283bc,
+recorded in the run record Full sign-off run with the corners' wire
+capacitance. Each figure stands in one table whose title names that run, and
+the tables will be replaced after the next full run. Limits and constraints
+are not run figures and carry no run.
 
 Views
 -----
+
+``make handoff`` collects the views of both levels from the sign-off build.
 
 .. list-table::
    :header-rows: 1
@@ -35,24 +42,313 @@ Views
      - yes
      - chip netlist, equivalence and gate simulation
    * - SPEF
-     - each corner
-     - each corner
+     - nominal, slow and fast
+     - nominal, slow and fast
      - flat timing of the chip
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
      - the block's constraints, for the chip's timing
 
-The outline is computed from the synthesized netlists as given under
-Floorplan in the specification, and is fixed at RTL freeze. The streams,
-the AHB-Lite slave, the core and fabric clocks and resets and the scan ports
-are on the north edge. Each lane's bus, clock and reset are on the
-south edge under its partition. Signal pins are on Metal4. The block uses
-Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for power over its
-whole area, so the chip routes nothing across it.
+The Liberty models of ``brx_top`` were made with each partition read as its
+own timing model. For the chip's sign-off, ``brx_top`` should be timed flat
+from the netlists and SPEF of both levels, as the block's flat timing check
+does.
 
-Clocks and resets
------------------
+Outline
+-------
+
+The origin of the GDS, the LEF (``FOREIGN brx_top 0 0``) and the DEF is the
+south-west corner of the die. All coordinates below are in micrometres in
+that frame. The outline is fixed.
+
+.. list-table:: Outline, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Item
+     - Lower left (x, y)
+     - Upper right (x, y)
+     - Size
+   * - die of ``brx_top``
+     - 0.00, 0.00
+     - 4,743.36, 2,385.18
+     - 4,743.36 x 2,385.18
+   * - core of ``brx_top``
+     - 20.16, 22.68
+     - 4,723.20, 2,362.50
+     - 4,703.04 x 2,339.82
+   * - ``u_lane0`` (R0)
+     - 20.16, 22.68
+     - 1,165.92, 1,640.52
+     - 1,145.76 x 1,617.84
+   * - ``u_lane1`` (R0)
+     - 1,205.76, 22.68
+     - 2,351.52, 1,640.52
+     - 1,145.76 x 1,617.84
+   * - ``u_lane2`` (R0)
+     - 2,391.36, 22.68
+     - 3,537.12, 1,640.52
+     - 1,145.76 x 1,617.84
+   * - ``u_lane3`` (R0)
+     - 3,576.96, 22.68
+     - 4,722.72, 1,640.52
+     - 1,145.76 x 1,617.84
+   * - top strip (the top's own logic)
+     - 20.16, 1,680.52
+     - 4,723.20, 2,362.50
+     - 4,703.04 x 681.98
+   * - ``u_win0`` SRAM (R90)
+     - 1,915.20, 1,901.34
+     - 2,251.66, 2,138.14
+     - 336.46 x 236.80
+   * - ``u_win1`` SRAM (R270)
+     - 2,491.68, 1,901.34
+     - 2,828.14, 2,138.14
+     - 336.46 x 236.80
+   * - LEF obstruction, Metal1 to TopMetal2
+     - 0.335, 0.00
+     - 4,739.70, 2,385.18
+     -
+   * - channels between the partitions
+     -
+     -
+     - 39.84 wide
+   * - die aspect
+     -
+     -
+     - 1.989
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um rectangle on Metal4 at the die edge,
+reached from outside the outline. No pin is on the west or east edge. The
+spans give the x coordinate of the first and last pin centre of each group.
+
+.. list-table:: Signal pins, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span of pin centres (x)
+   * - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+     - 88
+     - north
+     - Metal4
+     - 641.76 to 725.28
+   * - ``frame0_*``
+     - 82
+     - north
+     - Metal4
+     - 2,059.68 to 2,136.48, and ``frame0_tid[0]`` at 726.24
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - north
+     - Metal4
+     - 2,464.80 and 2,463.84
+   * - ``frame1_*``
+     - 82
+     - north
+     - Metal4
+     - 2,606.88 to 2,684.64
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - 50
+     - north
+     - Metal4
+     - 4,018.08 to 4,628.64
+   * - ``lane0_*``
+     - 18
+     - south
+     - Metal4
+     - 383.52 to 498.72
+   * - ``lane1_*``
+     - 18
+     - south
+     - Metal4
+     - 1,569.12 to 1,684.32
+   * - ``lane2_*``
+     - 18
+     - south
+     - Metal4
+     - 2,754.72 to 2,869.92
+   * - ``lane3_*``
+     - 18
+     - south
+     - Metal4
+     - 3,940.32 to 4,055.52
+
+``frame0_tid[0]`` is the stream's constant group bit (0), driven by a tie
+cell, and was placed at the west end of the stream's region. Each lane
+bus lies under the lane pins of its own partition.
+
+Keep-outs and routing layers
+----------------------------
+
+The LEF obstructs Metal1 to TopMetal2 over the outline apart from the pins,
+so the chip routes nothing over the block and places nothing inside it.
+Note that the obstruction stops short of the west and east edges (see
+Outline), while the GDS has the ends of the supply straps and the ring in
+those slivers. The chip must treat the whole outline as blocked.
+
+The block needs no halo from the chip, because its rows stop at its core
+(see Outline). Inside the block these keep-outs are built into the layout:
+
+- a halo of 40 um with no rows around each partition and each window SRAM
+  of the top, so the channels between the partitions and the band under the
+  strip carry wires only;
+- a halo of 40 um around each of the four SRAMs of a partition;
+- a placement blockage in each partition over bank 1 and its halo, from the
+  top of bank 1 to the partition's north core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+   * - Metal1
+     - followpin rails of the standard cells
+   * - Metal2 to Metal5
+     - signal routing at both levels
+   * - Metal4
+     - signal pins of both levels, and the SRAMs' supply pins
+   * - Metal5
+     - the partition's supply straps over its SRAMs
+   * - TopMetal1
+     - supply straps of both levels, the partition's supply pins, the
+       west and east sides of the top's ring
+   * - TopMetal2
+     - the top's supply straps and the south and north sides of its ring,
+       which are its supply pins
+
+Power grid
+----------
+
+The block has one supply domain, VDD and VSS at 1.20 V nominal, and each
+SRAM's array supply is joined to VDD inside the block. The block's supply
+pins are its TopMetal2 shapes, each a pin along its whole length, and they
+run from west to east across the die. The top's TopMetal1 straps run from
+south to north under them and join them at every crossing. The top's
+TopMetal2 straps also join each partition's TopMetal1 supply pins where
+they cross them.
+
+.. list-table:: Supply pins on TopMetal2, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Shapes
+     - Net
+     - Width
+     - Pitch
+     - Position (y of the first and last)
+     - Extent (x)
+   * - 30 straps
+     - VDD
+     - 2.2 um
+     - 75.6 um
+     - 97.18 to 2,291.78 (first strap 97.18 to 99.38)
+     - 3.66 to 4,739.70
+   * - 31 straps
+     - VSS
+     - 2.2 um
+     - 75.6 um
+     - 59.38 to 2,329.58 (first strap 59.38 to 61.58)
+     - 3.66 to 4,739.70
+   * - ring, south and north sides
+     - VDD
+     - 5.0 um
+     -
+     - 6.18 to 11.18 and 2,374.00 to 2,379.00
+     - 3.66 to 4,739.70
+   * - ring, south and north sides
+     - VSS
+     - 5.0 um
+     -
+     - 13.18 to 18.18 and 2,367.00 to 2,372.00
+     - 10.66 to 4,732.70
+
+TopMetal2 is the kit's top metal and the block covers it, so the chip
+connects to the straps only at their west and east ends, with TopMetal2
+from outside the outline. The chip must join every strap of both nets at
+both ends. The VSS ring sides lie inside the VDD ones, so they too are
+reached only at their ends.
+
+Under the pins, the top has TopMetal1 straps of 2.2 um at the same pitch and
+of 2.0 um at 12 um pitch over the window SRAMs. A partition has TopMetal1
+straps of 2.2 um at 75.6 um pitch, which are its supply pins, Metal5 straps
+of 2.0 um at 12 um pitch over its SRAMs, and Metal1 followpins.
+
+IR drop
+~~~~~~~
+
+The specification limits the static drop to 3% of the supply on each rail,
+from the chip's supply to every cell. The limit is shared out between the
+levels, because their drops add. The block's own checks hold each of its
+two levels to 1.5%, and the chip gets what the block leaves of the 3%.
+
+The IR-drop check sums the worst drop of each level, at the typical corner
+with every input toggling on 10% of its clock's cycles. The sign-off takes
+the power of the workload run instead, and its figures are given for
+comparison only.
+
+.. list-table:: Static IR drop at 1.20 V, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Rail and analysis
+     - Power (partitions included)
+     - Partition
+     - Top
+     - Block share
+     - Left to the chip
+   * - VDD, IR-drop check
+     - 349.5 mW (180.8 mW in the top's cells, 42.2 mW in each partition)
+     - 0.405% (4.86 mV)
+     - 1.121% (13.45 mV)
+     - 1.526% (18.31 mV)
+     - 1.474% (17.69 mV)
+   * - VSS, IR-drop check
+     - as for VDD
+     - 0.245% (2.95 mV)
+     - 1.272% (15.26 mV)
+     - 1.517% (18.21 mV)
+     - 1.483% (17.79 mV)
+   * - VDD, sign-off
+     - 62.23 mW (8.58 mW in each partition)
+     - 0.06% (0.68 mV)
+     - 0.14% (1.62 mV)
+     -
+     -
+   * - VSS, sign-off
+     - as for VDD
+     - 0.10% (1.22 mV)
+     - 0.11% (1.37 mV)
+     -
+     -
+
+The share left to the chip covers the chip's drop from its supply to the
+ends of the block's straps and also the drop along the straps themselves.
+Both analyses hold every point of every TopMetal2 strap at the supply, so
+the drop along the straps from where the chip feeds them is not in the
+block's figures. The table below estimates it from the layout's sizes, with
+TopMetal2 at 0.0145 ohm per square, for straps fed only at both ends under
+an even load. No analysis with the supply at the strap ends has been run.
+
+.. list-table:: Drop along end-fed straps, estimate, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - one 2.2 um strap, end to end (4,736 um)
+     - 31 ohm
+   * - the 30 straps and two ring sides of VDD in parallel, end to end
+     - 0.9 ohm
+   * - drop at the middle of the die at the IR-drop check's power
+     - 33 mV (2.7%)
+   * - drop at the middle of the die at the workload's power
+     - 6 mV (0.5%)
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -61,150 +357,417 @@ Clocks and resets
      - Frequency
      - Source
      - Relation
-     - Insertion and skew inside
+     - Insertion and skew limits inside
    * - ``core_clk``
      - 100 MHz
      - system clock pad
      - synchronous with the packet buffer
-     - at most 5.1 ns and 0.8 ns
+     - 5.1 ns and 0.8 ns
    * - ``fabric_clk``
      - 50 MHz
      - chip control fabric
      - asynchronous
-     - at most 2.7 ns and 0.5 ns
+     - 2.7 ns and 0.5 ns
    * - ``lane0_clk`` to ``lane3_clk``
      - 50 MHz ±200 ppm
      - forwarded by each transceiver through chip pads
      - asynchronous to each other and to all
-     - at most 2.7 ns and 0.5 ns
+     - 2.7 ns and 0.5 ns
 
-The block's Liberty gives the core clock's insertion to its registers. The
-chip's tree must deliver the packet buffer's stream registers their clock in
-step with the block's core registers, that is, at the block's ``core_clk``
-pin plus that insertion, because the stream budgets count from the mean
-clock arrival at the block's registers.
+Insertion
+~~~~~~~~~
 
-Each domain has an active-low reset port (``core_rst_n``,
-``fabric_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``). A reset asserts at
-once and is released inside the block two edges of its clock after the pin
-rises. Resets may be asserted and released in any order, and what a reset of
-one domain alone does is given in the Interface chapter under Resets.
+The table gives the clock latency from each clock pin of ``brx_top`` to
+every flop and SRAM clock pin, partitions included, with the SDC's driving
+cell (``sg13g2_buf_4``) and the 5% derates. The last column is the mean
+arrival over the top's own registers of that clock, which is where the
+port budgets count from.
 
-The AHB slave holds ``ahb_hreadyout`` low while the fabric domain is in
-reset, including the two fabric edges after ``fabric_rst_n`` rises, which
-differs from the usual AHB convention. An access whose address phase falls
-on those edges is held off only when the slave's ``ahb_hready`` is its own
-``ahb_hreadyout``. The chip must wire it so, or must not address the slave
-until two fabric edges after the release. Note that a bus whose ``hready``
-is this slave's ``hreadyout`` also waits while the fabric reset of the block
-is held.
-
-Scan
-----
-
-In shift mode the chip's pad multiplexers drive one 20 MHz test clock onto
-all six clock ports and the tester's resets onto all six reset ports, with
-``scan_mode`` and ``scan_en`` high. The block bypasses its reset
-synchronizers while ``scan_mode`` is high, so each reset acts directly. No
-chain mixes clocks, so the test clock may reach the six ports with any skew
-between them. The multiplexers change over only while the block is held in
-reset.
-
-.. list-table::
+.. list-table:: Clock insertion, full sign-off run of 50283bc
    :header-rows: 1
 
-   * - ``scan_in`` and ``scan_out`` bits
-     - Instance
-     - Chains
-     - Clock port
-   * - 4N
-     - ``u_laneN`` (N = 0 to 3)
-     - 0
-     - ``laneN_clk``
-   * - 4N + 1 to 4N + 3
-     - ``u_laneN``
-     - 1 to 3
-     - ``core_clk``
-   * - 16 to 22
-     - top
-     - seven core chains
-     - ``core_clk``
-   * - 23
-     - top
-     - fabric chain
-     - ``fabric_clk``
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean at the port registers (ns)
+   * - ``core_clk``
+     - slow
+     - 23,807
+     - 4.027
+     - 5.261
+     - 4.486
+   * - ``core_clk``
+     - fast
+     - 23,807
+     - 1.712
+     - 2.266
+     - 1.913
+   * - ``fabric_clk``
+     - slow
+     - 140
+     - 0.827
+     - 1.131
+     - 0.930
+   * - ``fabric_clk``
+     - fast
+     - 140
+     - 0.358
+     - 0.488
+     - 0.400
+   * - ``lane0_clk``
+     - slow / fast
+     - 85
+     - 1.973 / 0.753
+     - 2.422 / 0.945
+     -
+   * - ``lane1_clk``
+     - slow / fast
+     - 85
+     - 2.107 / 0.765
+     - 2.569 / 0.959
+     -
+   * - ``lane2_clk``
+     - slow / fast
+     - 85
+     - 2.104 / 0.765
+     - 2.567 / 0.959
+     -
+   * - ``lane3_clk``
+     - slow / fast
+     - 85
+     - 2.082 / 0.763
+     - 2.542 / 0.957
+     -
+   * - test clock, on all six ports (``shift``)
+     - slow / fast
+     -
+     -
+     -
+     - 4.450 / 1.897
 
-Chain lengths come from the scan insertion run, which has not been made yet.
+The chip balances its trees against the last column. The packet buffer's
+stream registers must be clocked at the block's ``core_clk`` pin plus the
+core clock's mean, and the AHB master's registers at ``fabric_clk`` plus
+the fabric clock's mean, at each corner. The lane clocks need no balancing,
+because the lane budgets count from the clock at the block's pin.
+
+The clock-tree arcs of the ``brx_top`` Liberty models leave out the sinks
+inside the partitions, so they read 0 for the lane clocks and too little
+for the core clock. The chip must take the insertion from the table above,
+not from those arcs.
+
+Shift-mode clocking
+~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` the chip's pad multiplexers drive one 20 MHz test clock onto
+all six clock ports. The shift constraints create that clock on the six
+ports at the same instant, and the block's shift timing holds only for
+equal arrivals. No chain mixes clocks, but paths between the trees remain
+in shift (each partition's lane tree is brought within 1 ns of its core
+tree for them), so the chip must bring the test clock to the six ports with
+matched delay. The multiplexers change over only while the block is held in
+reset.
 
 Port budgets
 ------------
 
-The chip must meet these budgets at the block's pins. Each port is taken as
-driven by ``sg13g2_buf_4`` and loaded with 20 fF, and the chip must drive no
-weaker and load no more. Budgets count from the mean clock arrival at the
-block's registers, except the lane buses, which count from their clock at
-the block's pin.
+The chip must meet these budgets at the block's pins. Each input is taken
+as driven by ``sg13g2_buf_4`` and each output as loaded with 20 fF, so the
+chip must drive no weaker and load no more. Budgets count from the clock
+arrival at the block's register nearest the mean of that clock (see
+Insertion), except the lane buses, which count from their clock at the
+block's pin.
 
-.. list-table::
+.. list-table:: Functional mode (``func``)
    :header-rows: 1
 
    * - Ports
-     - Mode
      - Clock
      - Input delay, min and max
      - Output delay, min and max
    * - ``laneN_data``, ``laneN_parity``, ``laneN_soc``, ``laneN_valid``,
        ``laneN_pair``
-     - ``func``
      - ``laneN_clk`` at the pin
      - 3.0 ns, 10.0 ns
      -
    * - ``frameM_tready``
-     - ``func``
      - ``core_clk``
      - 0.0 ns, 4.0 ns
      -
    * - ``frameM_tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tid``,
        ``tuser``
-     - ``func``
      - ``core_clk``
      -
      - 0.0 ns, 4.0 ns
    * - ``ahb_hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``
-     - ``func``
      - ``fabric_clk``
      - 0.0 ns, 9.0 ns
      -
    * - ``ahb_hreadyout``, ``hrdata``, ``hresp``
-     - ``func``
      - ``fabric_clk``
      -
      - 0.0 ns, 9.0 ns
+   * - ``fabric_rst_n`` (see AHB reset release)
+     - ``fabric_clk``
+     - 0.0 ns, 9.0 ns
+     -
+   * - ``scan_in`` and ``scan_out`` of each chain, idle
+     - the chain's clock
+     - 0.0 ns, 4.0 ns
+     - 0.0 ns, 4.0 ns
+
+``core_rst_n`` and ``laneN_rst_n`` are asynchronous and have no budget.
+``scan_mode`` and ``scan_en`` are held at 0 in this mode.
+
+.. list-table:: Shift mode (``shift``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
    * - ``scan_in``, ``scan_en``
-     - ``shift``
      - test clock
      - 0.0 ns, 20.0 ns
      -
    * - ``scan_out``
-     - ``shift``
+     - test clock
+     -
+     - 0.0 ns, 20.0 ns
+   * - every reset, lane bus, ``frameM_tready`` and AHB input
+     - test clock
+     - 0.0 ns, 20.0 ns
+     -
+   * - every stream and AHB output
      - test clock
      -
      - 0.0 ns, 20.0 ns
 
-The reset ports are asynchronous and ``scan_mode`` is static, so they have no
-budget.
+``scan_mode`` is held at 1 in this mode.
 
-Power
------
+Resets
+------
 
-The supplies are VDD and VSS at 1.20 V nominal. The block's supply pins are
-its TopMetal2 straps, each a pin along its whole length. The static drop
-inside the block is at most 3% of the supply from those pins, 1.5% in the
-top and 1.5% in each partition. The chip's drop up to the pins is
-outside that figure and must be budgeted by the chip. The block's power at
-the workload comes from the sign-off run of ``brx_top``, which has not been
-made yet.
+Each clock domain has an active-low reset port. Each may be asserted at any
+time, independently of the others, and must be free of glitches and held low
+for at least 60 ns, three cycles of the slowest clock, so that the
+synchronizers of the other domains see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - What it clears
+     - Release
+   * - ``core_rst_n``
+     - every core register of the top and the partitions: groups disabled,
+       windows empty, pages free, counters zero, every elastic buffer
+       flushed, both streams' ``tvalid`` low at once
+     - at any time, released inside the top and inside each partition two
+       ``core_clk`` edges after the pin rises
+   * - ``laneN_rst_n``
+     - lane N's receiver and both sides of its elastic buffer, and a cell
+       that the parser had partly read (dropped and counted)
+     - at any time, released inside the partition two ``laneN_clk`` edges
+       after the pin rises
+   * - ``fabric_rst_n``
+     - the AHB slave and the register bridge's fabric half at once, and the
+       bridge's core-half control through its synchronizer, abandoning an
+       access in progress
+     - on a ``fabric_clk`` edge, within its input budget (see AHB reset
+       release)
+
+What each reset alone does at the ports is given in the Interface chapter
+under Resets. A lane reset is held low while its transceiver has no stable
+clock.
+
+AHB reset release
+~~~~~~~~~~~~~~~~~
+
+The slave takes ``fabric_rst_n`` as the bus's HRESETn. The chip must release
+it on a rising edge of ``fabric_clk``, within its input budget under Port
+budgets, because its recovery and removal are timed against ``fabric_clk``
+at every flop that it clears. While the reset is low the slave drives
+``ahb_hreadyout`` high, so the block's reset never holds the chip's bus.
+The slave samples an address phase from the first ``fabric_clk`` edge after
+the release. The bridge's core half leaves its synchronized copy of
+the reset up to about 60 ns after the release. A transfer taken before that
+waits in its data phase, with ``ahb_hreadyout`` low, and then completes.
+The chip therefore needs no special wiring of ``ahb_hready`` and no wait
+after the release.
+
+Scan
+----
+
+Full scan covers every flop of both levels in 24 chains on the block's
+``scan_in`` and ``scan_out`` ports. Each chain is clocked by one clock port,
+and no chain inverts its data.
+
+.. list-table:: Scan chains, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Instance and chain
+     - Clock port
+     - Length (flops)
+   * - 0, 4, 8, 12
+     - ``u_lane0`` to ``u_lane3``, chain 0
+     - ``lane0_clk`` to ``lane3_clk``
+     - 84 each
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``u_lane0`` to ``u_lane3``, chains 1 to 3
+     - ``core_clk``
+     - 852 each
+   * - 16
+     - top, core chain
+     - ``core_clk``
+     - 1,937
+   * - 17 to 22
+     - top, core chains
+     - ``core_clk``
+     - 1,938 each
+   * - 23
+     - top, fabric chain
+     - ``fabric_clk``
+     - 140
+   * - all
+     -
+     -
+     - 24,265 in all, so a load takes 1,938 shift cycles (96.9 us at
+       20 MHz)
+
+The shift timing is that of the shift-mode budgets above, with a 50 ns
+period and 0.6 ns of setup and 0.05 ns of hold uncertainty. While the
+chains shift, the tester must hold these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value while shifting
+   * - ``scan_mode``
+     - 1 throughout test, which bypasses the core and lane reset
+       synchronizers so that each reset acts from its pin
+   * - ``scan_en``
+     - 1, which selects every flop's scan input and opens every clock gate
+   * - ``core_rst_n``, ``fabric_rst_n``, ``laneN_rst_n``
+     - 1 (inactive)
+   * - every clock port
+     - the test clock
+   * - every other input
+     - steady, within the shift-mode input budget
+
+The block's own scan check shifts a pattern through every chain of the
+final netlists with these values and the other inputs at 0.
+
+Estimated and typical-only views
+--------------------------------
+
+These figures rest on SRAM views that are typical-only or do not match the
+corner, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - View it rests on
+   * - power, both analyses (see IR drop)
+     - typical corner only, with each SRAM's internal power as one value per
+       pin event, whatever the slew and load
+   * - static IR drop, every row of its table
+     - those power figures, at the typical corner
+   * - hold and slew at SRAM pins at the fast corner
+     - the kit's fast SRAM views, characterized at 1.32 V -55 C, against
+       standard cells at 1.32 V -40 C
+
+What is not signed off
+----------------------
+
+Every miss of the sign-off stands in its pending list with its figure.
+
+.. list-table:: Verdicts, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks open
+   * - ``brx_lane``
+     - ``SIGNOFF OPEN``, 27 passed
+     - electrical
+   * - ``brx_top``
+     - ``SIGNOFF OPEN``, 25 passed
+     - antenna, slack, clocks, electrical, levels
+   * - own checks
+     - 7 of 9 passed
+     - clock trees, flat timing
+
+.. list-table:: Open misses, full sign-off run of 50283bc
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Figure
+     - Limit
+   * - ``brx_lane``
+     - capacitance, slow, both modes
+     - 1 pin at 320.9 fF (``u_store.g_bank_register[0].value[0]_reg/Q``)
+     - 300 fF
+   * - ``brx_top``
+     - antenna
+     - ``lane2_pair[0]`` and ``lane2_data[1]`` at ratios 1,868 and 1,862,
+       ``lane0_pair[3]`` at 465, on Metal2
+     - 200
+   * - ``brx_top``
+     - setup, slow, ``func``
+     - -0.343 ns, 7 endpoints (clock-gate enables)
+     - 0 ns
+   * - ``brx_top``
+     - hold, fast
+     - -0.001 ns, 1 endpoint
+     - 0 ns
+   * - ``brx_top``
+     - output hold in ``shift`` (``scan_out[0]``)
+     - -0.234 ns fast, -0.197 ns typical, -0.088 ns slow
+     - 0 ns
+   * - ``brx_top``
+     - port skew in ``shift``
+     - 3.579 ns slow, 2.242 ns typical, 1.521 ns fast
+     - 1.5 ns
+   * - ``brx_top``
+     - slew, slow and typical (``scan_mode`` net)
+     - 8 pins slow and 7 typical, worst 3.237 ns slow
+     - 2.507 ns
+   * - ``brx_top``
+     - levels
+     - the partition's sign-off is open
+     -
+   * - own check
+     - clock trees, flat, slow (``core_clk``)
+     - insertion 5.261 ns, skew 1.234 ns
+     - 5.1 ns, 0.8 ns
+   * - own check
+     - flat timing, setup, slow, ``func``
+     - -0.287 ns, 7 endpoints
+     - 0 ns
+
+The output-hold and port-skew misses in ``shift`` come from the one test
+clock reaching the fabric registers through the fabric tree and the core
+registers through the much later core tree.
+
+These were not run or not checked:
+
+- The AHB reset release above is a change of the RTL and constraints made
+  after this run, in which ``ahb_hreadyout`` was low in reset. No sign-off
+  run, bench run or own check has been made on it yet.
+- No IR-drop analysis feeds the straps only at their ends, where the chip
+  connects (see IR drop).
+- Capture cycles (``scan_mode`` high, ``scan_en`` low) are not a mode of the
+  block's constraints, so they are not timed.
+- The skew between the six clock ports that the block tolerates in
+  ``shift`` has not been measured.
 
 What the chip must guarantee
 ----------------------------
@@ -213,16 +776,13 @@ What the chip must guarantee
   given under Lane bus in the Interface chapter and within the budgets
   above.
 - The core clock runs at 100 MHz, synchronous with the packet buffer and
-  balanced with it as described under Clocks and resets.
+  balanced with it as described under Insertion.
 - The fabric clock runs at 50 MHz, and the AHB-Lite master uses 32-bit,
   word-aligned accesses (others end with ERROR).
-- The slave's ``ahb_hready`` is its own ``ahb_hreadyout`` around a fabric
-  reset, or the slave is not addressed until two fabric edges after
-  ``fabric_rst_n`` rises (see Clocks and resets).
-- Each reset is free of glitches and is held low for at least 60 ns, three
-  cycles of the slowest clock, so that the synchronizers of the other
-  domains see it. A lane reset is held low while its transceiver has no
-  stable clock.
+- ``fabric_rst_n`` is released on a ``fabric_clk`` edge within its budget
+  (see AHB reset release).
+- Every reset meets the rules under Resets.
+- Every TopMetal2 strap of both nets is joined at both ends.
 - ``scan_mode`` and ``scan_en`` are held low in functional operation.
 - The packet buffer discards a frame that a core reset cuts off without
   ``tlast``, because both streams drop ``tvalid`` at once in that reset.

@@ -39,8 +39,9 @@ is driven by a flip-flop of that clock.
    * - ``fabric_rst_n``
      - in
      - 1
-     - async
-     - fabric domain reset, active low
+     - ``fabric_clk``
+     - fabric domain reset (the bus's HRESETn), active low, asserted at any
+       time and released on a rising edge
    * - ``laneN_clk`` (N = 0 to 3)
      - in
      - 1
@@ -273,12 +274,39 @@ then high) for:
 A read of a reserved word inside a mapped window returns zero, and a write
 to it is ignored, both with OKAY.
 
-``hreadyout`` is held low while the fabric domain is in reset, and until two
-fabric edges after ``fabric_rst_n`` rises, unlike the usual AHB convention.
-An access whose address phase falls on one of those edges is then held off
-only when the slave's ``hready`` is its own ``hreadyout``. The chip must
-either wire ``hready`` so, or not address the slave until two fabric edges
-after the release.
+``fabric_rst_n`` is the bus's HRESETn. It is released on a rising edge of
+``fabric_clk`` (E0) and is timed as an input of that clock, with the same
+budget as the other AHB-Lite inputs. It must be held low for at least one
+``fabric_clk`` period. While it is low, ``hreadyout`` is high, ``hresp`` is
+OKAY and ``hrdata`` is zero, and no transfer is taken. An address phase is
+sampled from the first edge after the release (E1) on.
+
+The core half of the register bridge takes the fabric reset through a
+synchronizer and runs about 50 ns after E0 at the latest. A transfer taken before then
+waits in its data phase, with ``hreadyout`` low, and completes normally once
+the core half runs. The length of that wait is not fixed. The outcome of an
+access against the two resets is as follows, whichever order they are
+asserted and released in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address phase
+     - Outcome
+   * - while ``fabric_rst_n`` is low
+     - not taken
+   * - from E1 on, on the sixth ``fabric_clk`` edge after ``core_rst_n``
+       rises or later
+     - wait states, then OKAY with the register's value for a read, and the
+       write done
+   * - from E1 on, while ``core_rst_n`` is low
+     - ERROR
+   * - from E1 on, in the first five edges after ``core_rst_n`` rises
+     - ERROR, and the access is never carried out, or as on the sixth edge
+   * - any, ``core_rst_n`` asserted during the data phase
+     - ERROR
+   * - any, ``fabric_rst_n`` asserted during the data phase
+     - abandoned, ``hreadyout`` high at once (see Resets)
 
 Address map
 -----------
@@ -749,8 +777,9 @@ Resets
 ------
 
 Each domain has its own reset. A reset asserts at once and is released two
-clock edges after its pin is released. With ``scan_mode`` high the pins
-reset the logic directly.
+clock edges after its pin is released, except in the fabric domain, whose
+logic is released with its pin (see AHB-Lite slave). With ``scan_mode`` high
+the pins reset the logic directly.
 
 .. list-table::
    :header-rows: 1
@@ -770,13 +799,15 @@ reset the logic directly.
        progress is cut off without ``tlast``. An AHB access in progress, or
        one started while the core domain is in reset, ends with ERROR.
    * - fabric
-     - The AHB slave and the core half of the register bridge are reset.
+     - The AHB slave and both halves of the register bridge are reset.
        An access in progress is abandoned: a register write is either
        done whole or not at all, and a lane access already sent completes
-       in the lane without effect on the bridge. ``hreadyout`` is low until
-       two fabric edges after the release (see AHB-Lite slave).
+       in the lane without effect on the bridge. ``hreadyout`` is high
+       during the reset, and a transfer taken before the bridge's core half
+       runs waits in its data phase (see AHB-Lite slave).
 
 No port accepts a transfer while the logic behind it is in reset: the frame
 streams hold ``tvalid`` low, the AHB slave answers ERROR while the core
-domain is in reset and holds ``hreadyout`` low while its own domain is, and
-the lane bus is ignored.
+domain is in reset, takes no transfer while its own domain is, and holds a
+transfer in its data phase while the bridge's core half is still in the
+fabric reset, and the lane bus is ignored.

@@ -187,8 +187,10 @@ Each domain has its own raw active-low reset (``core_rst_n``,
 ``fabric_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``, and ``lane_rst_n`` and
 ``core_rst_n`` at a partition). Each level synchronizes its resets in a
 ``reset_sync`` of the domain's clock, which asserts at once and releases
-after two flops. With ``scan_mode`` high the synchronizers are bypassed, so
-the tester controls each reset from its pin. What a reset of one domain alone
+after two flops. The fabric domain is the exception: ``fabric_rst_n`` is the
+bus's HRESETn, released on a ``fabric_clk`` edge, and clears its flops
+directly. With ``scan_mode`` high the synchronizers are bypassed, so the
+tester controls each reset from its pin. What a reset of one domain alone
 does at the ports is given in the Interface chapter under Resets. The
 mechanisms behind it are these.
 
@@ -221,15 +223,27 @@ Register bridge
    three cycles after ``csr_req``, before it sends another. The fabric half
    answers ERROR while its synchronized copy of the core reset is asserted.
 
+   The core half takes the fabric reset from a fabric register
+   (``fabric_released``, low in reset and high from the first edge after the
+   release), so that the pin is timed only against ``fabric_clk``. Its
+   synchronized copy (``fabric_running``) is low in either reset and is the
+   core half's running level. It returns to the fabric half through a second
+   two-flop synchronizer as ``core_running``, and the fabric half raises a
+   request only while that is high. An access taken before the core half
+   runs therefore waits in its data phase. The fabric half's copy of the
+   core reset reads low for two edges after a fabric reset, but
+   ``core_running`` stays low throughout a core reset, so an access taken on
+   those edges during a core reset waits until the copy shows the reset and
+   then ends with ERROR.
+
 AHB slave
-   The slave holds ``hreadyout`` low while the fabric domain is in reset,
-   which the domain's ``reset_sync`` prolongs to two fabric edges after
-   ``fabric_rst_n`` rises. With the usual AHB reset value (``hreadyout``
-   high) a transfer whose address phase fell on one of those edges went
-   unseen and ended with OKAY and no wait state, so a read returned zero and
-   a write was lost. With ``hreadyout`` low the bus waits out those edges,
-   provided that the slave's ``hready`` is its own ``hreadyout`` then. The
-   rule for the chip is given in the Interface chapter under AHB-Lite slave.
+   The slave and the bridge's fabric half are reset by ``fabric_rst_n``
+   itself. ``hreadyout`` is high in reset, as AHB-Lite expects, so a bus
+   whose ``hready`` is shared does not stall while the block's fabric reset
+   is held, and an address phase is sampled from the first edge after the
+   release. A synchronizer on the fabric side would have hidden the release
+   for two edges, in which a transfer went unseen. The release rule and the
+   input budget are given in the Interface chapter under AHB-Lite slave.
 
 Core reset across the levels
    The top and each partition synchronize ``core_rst_n`` separately, so

@@ -80,11 +80,9 @@ modes = ["func"]
 reason = "the core reset asserts asynchronously and is released through a two-stage synchronizer in the core and fabric domains"
 
 [[crossing]]
-scheme = "reset"
-from = ["fabric_rst_n"]
-to = ["u_fabric_reset.stage*_reg", "u_csr_bridge.u_fabric_reset_core.stage*_reg"]
-modes = ["func"]
-reason = "the fabric reset asserts asynchronously and is released through a two-stage synchronizer in the fabric and core domains"
+scheme = "synchroniser"
+from = ["u_csr_bridge.fabric_released_reg", "u_csr_bridge.u_fabric_reset_sync.stage2_reg"]
+reason = "fabric_rst_n is timed as an input of fabric_clk and clears fabric flops only; the bridge's core half takes it from a fabric register into a two-stage synchronizer, and the core half's running level returns through a two-stage synchronizer of the fabric half"
 
 [[crossing]]
 scheme = "other"

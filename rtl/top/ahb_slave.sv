@@ -46,13 +46,10 @@ module ahb_slave (
     assign access_start = (state == SLAVE_DATA);
     assign access_wdata = ahb_hwdata;
 
-    // hreadyout is held low in reset, against AHB custom, so that the bus
-    // waits out the two edges by which this reset outlasts its pin. A
-    // transfer sampled in those edges would go unseen and end with OKAY.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= SLAVE_IDLE;
-            ahb_hreadyout <= 1'b0;
+            ahb_hreadyout <= 1'b1;
             ahb_hresp     <= 1'b0;
         end else begin
             case (state)

@@ -69,22 +69,14 @@ module brx_top (
     output logic [23:0] scan_out
 );
 
-    // resets of the top's own domains; each partition synchronizes its own
+    // core reset of the top; each partition synchronizes its own
     logic core_reset_n;
-    logic fabric_reset_n;
 
     reset_sync u_core_reset (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
         .scan_mode  (scan_mode),
         .rst_sync_n (core_reset_n)
-    );
-
-    reset_sync u_fabric_reset (
-        .clk        (fabric_clk),
-        .rst_n      (fabric_rst_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (fabric_reset_n)
     );
 
     // partition ports
@@ -616,12 +608,14 @@ module brx_top (
     logic        access_error;
     logic [31:0] access_rdata;
 
+    // The slave and the bridge's fabric half take fabric_rst_n as the bus's
+    // HRESETn with no synchronizer, because the chip releases it on a
+    // fabric_clk edge and it is timed as an input.
     csr_bridge u_csr_bridge (
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .fabric_clk       (fabric_clk),
-        .fabric_rst_n     (fabric_reset_n),
-        .fabric_pin_rst_n (fabric_rst_n),
+        .fabric_rst_n     (fabric_rst_n),
         .core_clk         (core_clk),
         .core_rst_n       (core_reset_n),
         .core_pin_rst_n   (core_rst_n),
@@ -648,7 +642,7 @@ module brx_top (
 
     ahb_slave u_ahb_slave (
         .clk            (fabric_clk),
-        .rst_n          (fabric_reset_n),
+        .rst_n          (fabric_rst_n),
         .scan_en        (scan_en),
         .ahb_hsel       (ahb_hsel),
         .ahb_haddr      (ahb_haddr),

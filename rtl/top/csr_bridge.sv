@@ -4,7 +4,6 @@ module csr_bridge (
 
     input  logic             fabric_clk,
     input  logic             fabric_rst_n,
-    input  logic             fabric_pin_rst_n,
     input  logic             core_clk,
     input  logic             core_rst_n,
     input  logic             core_pin_rst_n,
@@ -41,15 +40,19 @@ module csr_bridge (
     logic        ack_core;
     logic        ack_tag;
     logic [31:0] ack_rdata;
+    logic        fabric_released;
+    logic        fabric_running;
 
     // fabric half
 
     // The core reset reaches this side through a reset synchronizer and a
     // second synchronizer, so that both of its edges are synchronous here.
-    // After a fabric reset the core is taken as running: an access that
-    // then finds it in reset still ends with ERROR once the reset shows.
+    // After a fabric reset core_in_reset reads low for two edges, but no
+    // request is raised until core_running shows the core half out of
+    // reset, so an access in the core reset still ends with ERROR.
     logic core_reset_fabric_n;
     logic core_in_reset;
+    logic core_running;
     logic ack_fabric;
 
     reset_sync u_core_reset_fabric (
@@ -64,6 +67,24 @@ module csr_bridge (
         .rst_n (fabric_rst_n),
         .d     (~core_reset_fabric_n),
         .q     (core_in_reset)
+    );
+
+    // The core half takes the fabric reset from this register, not from the
+    // pin, so that the pin is timed only as an input of fabric_clk and the
+    // crossing starts at a flop. The pin is released on a fabric_clk edge.
+    always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+        if (!fabric_rst_n) begin
+            fabric_released <= 1'b0;
+        end else begin
+            fabric_released <= 1'b1;
+        end
+    end
+
+    synchronizer u_core_running_sync (
+        .clk   (fabric_clk),
+        .rst_n (fabric_rst_n),
+        .d     (fabric_running),
+        .q     (core_running)
     );
 
     synchronizer u_ack_sync (
@@ -87,8 +108,9 @@ module csr_bridge (
     assign ack_matches = ack_fabric & (ack_tag == request_tag);
 
     // A request is raised only after the acknowledge of the one before has
-    // fallen. An acknowledge with the wrong tag answers an older request:
-    // the request is dropped to finish that handshake and raised again.
+    // fallen and while the core half runs. An acknowledge with the wrong tag
+    // answers an older request: the request is dropped to finish that
+    // handshake and raised again.
     always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
         if (!fabric_rst_n) begin
             fabric_state   <= FABRIC_IDLE;
@@ -107,7 +129,7 @@ module csr_bridge (
                             access_error <= 1'b1;
                         end else begin
                             request_tag <= ~request_tag;
-                            if (ack_fabric) begin
+                            if (ack_fabric || !core_running) begin
                                 fabric_state <= FABRIC_RETRY;
                             end else begin
                                 request_fabric <= 1'b1;
@@ -136,7 +158,7 @@ module csr_bridge (
                         access_done  <= 1'b1;
                         access_error <= 1'b1;
                         fabric_state <= FABRIC_IDLE;
-                    end else if (!ack_fabric) begin
+                    end else if (!ack_fabric && core_running) begin
                         request_fabric <= 1'b1;
                         fabric_state   <= FABRIC_WAIT;
                     end
@@ -171,22 +193,15 @@ module csr_bridge (
 
     // core half
 
-    logic fabric_reset_core_n;
-    logic fabric_in_reset;
+    // fabric_running is low in either reset, and the fabric half reads it
+    // back as core_running
     logic request_core;
-
-    reset_sync u_fabric_reset_core (
-        .clk        (core_clk),
-        .rst_n      (fabric_pin_rst_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (fabric_reset_core_n)
-    );
 
     synchronizer u_fabric_reset_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (~fabric_reset_core_n),
-        .q     (fabric_in_reset)
+        .d     (fabric_released),
+        .q     (fabric_running)
     );
 
     synchronizer u_request_sync (
@@ -253,7 +268,7 @@ module csr_bridge (
     // than the fabric side needs to see that reset and refuse the access in
     // hand, and then only once the request line has been seen low. So an
     // access that ends with ERROR is never carried out after the reset.
-    assign accept = (core_state == CORE_IDLE) & (settle == 4'hF) & armed & request_core & ~lane_busy & ~fabric_in_reset;
+    assign accept = (core_state == CORE_IDLE) & (settle == 4'hF) & armed & request_core & ~lane_busy & fabric_running;
 
     clock_gate u_access_gate (
         .clk         (core_clk),
@@ -272,7 +287,7 @@ module csr_bridge (
     assign access_lane = access_address_core[9];
     assign lane_index  = access_address_core[8:7];
 
-    assign reg_request = (core_state == CORE_ISSUE) & ~access_lane & ~fabric_in_reset;
+    assign reg_request = (core_state == CORE_ISSUE) & ~access_lane & fabric_running;
     assign reg_write   = access_write_core;
     assign reg_address = access_address_core[7:0];
     assign reg_wdata   = access_wdata_core[15:0];
@@ -303,7 +318,7 @@ module csr_bridge (
                 lane_busy <= 1'b0;
             end
 
-            if (fabric_in_reset) begin
+            if (!fabric_running) begin
                 core_state <= CORE_IDLE;
                 armed      <= 1'b0;
                 ack_core   <= 1'b0;
@@ -344,7 +359,7 @@ module csr_bridge (
 
     clock_gate u_ack_data_gate (
         .clk         (core_clk),
-        .enable      (finish & ~fabric_in_reset),
+        .enable      (finish & fabric_running),
         .test_enable (scan_en),
         .gated_clk   (ack_data_clk)
     );
