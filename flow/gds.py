@@ -13,10 +13,11 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# A cell that an earlier source has filled is skipped, so that cells shared by a partition and
-# the level above it are not drawn twice.
+# The kit's SRAM views reuse the names of their inner cells with other contents, so a cell that
+# an earlier source has already defined is read under a new name. Only the ghost cells of the DEF
+# are filled in place.
 merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.RenameCell
 for source in sources.split():
     layout.read(source, merge)
 
