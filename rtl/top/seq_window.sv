@@ -254,7 +254,10 @@ module seq_window (
         logic held_clk;
         logic held_load;
 
-        assign held_load = capture_valid[l] && (held_valid[l] || !(arrival_taken && arrival_lane == 2'(l)));
+        // The held copy loads on every valid capture. When the capture is
+        // taken straight away held_valid stays low and the copy is never
+        // read, and the gate's enable no longer waits for the arbitration.
+        assign held_load = capture_valid[l];
 
         clock_gate u_held_gate (
             .clk         (clk),
