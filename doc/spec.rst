@@ -891,36 +891,100 @@ Top strip
 Clock trees
 -----------
 
-Core
-   The core clock enters at the centre of the north edge. The top's tree
-   drives the top's flops and SRAM pins and the four partitions'
-   ``core_clk`` pins. Each partition pin is balanced as a sink whose delay is
-   the partition's insertion, so the top delivers the clock to it early
-   by that insertion. The limits are flat: at most 5.1 ns from the block's
-   pin to every flop and SRAM clock pin at both levels, with at most 0.8 ns
-   of skew across all of them. A partition's tree is built for 0.5 ns of
-   skew, and the top aligns the partitions' mean arrival with that of its
-   sinks within the remaining 0.3 ns. The farthest sink, the elastic
-   buffer's port B in ``u_lane0`` or ``u_lane3``, is about 4.3 ns from the
-   pin (plan's estimate).
+Every tree is built to the budget below, at the slow corner unless stated.
+The limits are the specification's: at most 5.1 ns of insertion and 0.8 ns
+of skew for the core clock across every flop and SRAM pin of both levels,
+at most 2.7 ns and 0.5 ns for each lane clock and the fabric clock, and in
+``shift``, where one scan clock enters all six clock ports, every register
+on a port path within 1.5 ns of the mean arrival M of those registers, at
+every corner. The targets leave room for the rise from the placement
+estimate to the routed extraction, which was up to 0.25 ns of skew in the
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Level
+     - Insertion target (``func``)
+     - Skew target (``func``)
+     - In ``shift``
+     - Derived from
+   * - core, flat
+     - both
+     - late edge at most 3.9 ns
+     - one window of at most 0.6 ns
+     - M at most about 3.7 ns
+     - 5.1 / 0.8 ns, and the fabric row below
+   * - core, inside a partition
+     - ``brx_lane``
+     - as short as the 1.6 mm trunk allows, about 2.2 ns
+     - 0.35 ns
+     - as in ``func``
+     - half the flat window
+   * - core, pin to partition pin
+     - ``brx_top``
+     - the top's mean sink arrival less the partition's mean insertion
+     - each pin alone
+     - as in ``func``
+     - aligns the means of five trees
+   * - core, the top's own sinks
+     - ``brx_top``
+     - late edge at most 3.9 ns
+     - 0.6 ns with the partitions
+     - sets M
+     - flat window
+   * - fabric
+     - ``brx_top``
+     - at most 2.6 ns (limit 2.7 ns)
+     - 0.2 ns
+     - earliest port register at least M - 1.3 ns
+     - 1.5 ns port skew less 0.2 ns of margin
+   * - lane (each)
+     - ``brx_lane``, and the top's pin wire
+     - at most 2.1 ns in the partition, 2.7 ns flat
+     - 0.45 ns
+     - at least M - 1.3 ns where a lane register is on a port path
+     - 3.0 ns minimum input delay, and port skew
+
+The core clock enters at the centre of the north edge. Its trunk has a
+buffer every 300 um, where 100 um had put 16 buffers between the pin and a
+clock gate. The top's tree drives the top's flops and SRAM pins and the
+four partitions' ``core_clk`` pins. Each partition pin is a sink whose delay
+is the partition's insertion, so the top delivers the clock to it early by
+that insertion.
+
+A clock gate is placed among its registers. The tree builder reaches every
+gate early, on the branch it builds for macros, and that lead would come off
+the gate's enable path. The flow delays each gate whose registers all arrive
+early with delay cells ahead of its clock pin, until its earliest register
+lies within 0.3 ns of the clock's 98th percentile. Free registers that
+arrive early get a buffer on their leaf net. A gate is thus clocked as a
+leaf beside the registers that launch its enable.
+
+In ``shift`` the fabric tree keeps its own insertion, so the delay ahead of
+its first buffer is sized from the core tree as built: delay cells at the
+fabric clock's root bring the fabric registers' mean within 1.7 ns of the
+core registers' mean on the estimate, which reads the core tree about 0.4 ns
+later than the routed extraction, and stop before the latest fabric register
+passes 2.6 ns. The lane tree is brought within 1.0 ns of the partition's
+core tree in the same way, its latest register at most 2.1 ns. A scan chain
+end that still leaves ahead of M is padded by the shift-hold stage, with a
+0.4 ns margin at the top.
 
 Lane
    Each lane clock enters on the south edge under its partition and reaches
-   only the south band, with at most 2.7 ns of insertion and 0.5 ns of skew.
-   The top adds only wire. Lane data reaches the pin at least 3.0 ns after
-   the clock, so an input register keeps 3.0 - 2.7 - 0.05 = 0.25 ns of hold
-   margin plus its pin-to-D delay, less its hold time. Should the tree come
-   out later, the inputs can be padded, because setup leaves
-   19.996 - 0.6 - 10.5 = 8.9 ns less the flop's setup time.
-
-Fabric
-   The fabric tree stays near the AHB pins, with at most 2.7 ns of insertion
-   and 0.5 ns of skew.
+   only the south band. The top adds only wire. Lane data reaches the pin at
+   least 3.0 ns after the clock, so an input register keeps
+   3.0 - 2.7 - 0.05 = 0.25 ns of hold margin plus its pin-to-D delay, less
+   its hold time. Should the tree come out later, the inputs can be padded,
+   because setup leaves 19.996 - 0.6 - 10.5 = 8.9 ns less the flop's setup
+   time.
 
 SRAM hold
    SRAM inputs need about 0.85 ns of hold at the slow corner. Hold repair
-   pads them, and a bank may instead be clocked early where the 0.8 ns skew
-   limit allows it.
+   pads them, and a bank may instead be clocked early where the skew limit
+   allows it.
 
 Power grid
 ----------

@@ -178,24 +178,78 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# In shift mode one test clock drives every tree, and a partition's lane registers sit on the
-# same port paths as its core registers. A delay cell ahead of each listed tree's root brings its
-# registers' mean arrival within the given lag of the reference clock's mean.
-foreach {clock reference lag} $::env(CLOCK_ALIGN) {
-  for {set cells 0} {$cells < 8} {incr cells} {
-    set arrivals [register_arrivals]
-    set behind [expr {[mean [lmap {pin time} [dict get $arrivals $reference] {set time}]] - \
-      [mean [lmap {pin time} [dict get $arrivals $clock] {set time}]]}]
-    puts [format "%s: %.3f ns behind %s" $clock $behind $reference]
-    if {$behind <= $lag} {
-      break
+# The tree builder reaches every clock gate on its macro branch, ahead of the registers that
+# launch the gate's enable by the gate's own delay and its branch below, and that lead comes off
+# the enable path. Each gate is delayed ahead of its own clock pin, a few cells a round, as long
+# as its latest register stays at or before the clock's 98th percentile. The gate then sits in
+# the tree as close to a leaf beside its registers as the window allows, and the padding below is
+# left for free registers.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    set root [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
-    insert_buffer -buffer_cell $::env(CLOCK_ALIGN_CELL) -net $root \
-      -buffer_name ${clock}_align_$cells -net_name ${clock}_align_net_$cells
-    estimate_parasitics -placement
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    }
   }
+  return $sinks
 }
+
+set gates [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+  set inst
+}]
+set gate_step $::env(CLOCK_GATE_STEP)
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [register_arrivals]
+  set references {}
+  dict for {clock pairs} $arrivals {
+    set times [lsort -real [lmap {pin time} $pairs {set time}]]
+    dict set references $clock [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+  }
+  set delayed 0
+  foreach gate $gates {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set clocks [get_property [get_pins [$gate getName]/CLK] clocks]
+    if {![llength $sinks] || ![llength $clocks]} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    set lead [expr {[dict get $references [get_name [lindex $clocks 0]]] - $latest}]
+    set cells [expr {min(4, int($lead / $gate_step))}]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      incr ::balanced
+      set name clock_gate_delay_$::balanced
+      insert_buffer -buffer_cell $::env(CLOCK_GATE_DELAY_CELL) -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name $name -net_name ${name}_net
+      foreach driver [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          [$driver getInst] setLocation {*}[$gate getLocation]
+        }
+      }
+    }
+    if {$cells > 0} {
+      incr delayed
+    }
+  }
+  puts "gate round $round: $delayed clock gates delayed"
+  if {!$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 
 # The tree builder balances gated branches against free ones only coarsely. Registers that the
 # tree reaches early get a buffer ahead of them on their leaf net, a round at a time, until each
@@ -228,6 +282,26 @@ for {set round 0} {$round < 4} {incr round} {
 }
 detailed_placement
 
+# In shift mode one test clock drives every tree, and the registers on port paths of every tree
+# must arrive close to their common mean. Delay cells ahead of each listed tree's root bring its
+# registers' mean arrival within the given lag of the reference clock's mean, as long as its
+# latest register stays under the given cap, which keeps the tree inside its own limit in func.
+foreach {clock reference lag cap} $::env(CLOCK_ALIGN) {
+  for {set cells 0} {$cells < 12} {incr cells} {
+    set arrivals [register_arrivals]
+    set times [lmap {pin time} [dict get $arrivals $clock] {set time}]
+    set behind [expr {[mean [lmap {pin time} [dict get $arrivals $reference] {set time}]] - [mean $times]}]
+    puts [format "%s: %.3f ns behind %s, latest %.3f ns" $clock $behind $reference [tcl::mathfunc::max {*}$times]]
+    if {$behind <= $lag || [tcl::mathfunc::max {*}$times] + $::env(CLOCK_ALIGN_STEP) > $cap} {
+      break
+    }
+    set root [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
+    insert_buffer -buffer_cell $::env(CLOCK_ALIGN_CELL) -net $root \
+      -buffer_name ${clock}_align_$cells -net_name ${clock}_align_net_$cells
+    estimate_parasitics -placement
+  }
+}
+
 # tree report before repair
 report_clock_latency -scenes slow -include_internal_latency -digits 3 > [file join $::env(REPORTS) 4_cts_clocks.txt]
 report_clock_latency -scenes fast -include_internal_latency -digits 3 >> [file join $::env(REPORTS) 4_cts_clocks.txt]
@@ -235,7 +309,9 @@ report_clock_skew -setup -scenes slow -digits 3 >> [file join $::env(REPORTS) 4_
 
 # setup first, then hold with its margin, which pads the SRAM inputs. Sign-off reads 12% more
 # wire capacitance at the slow corner than the flow's estimate, hence the margins.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement

@@ -27,7 +27,9 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
 # repair on the extracted wires
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
@@ -50,6 +52,59 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc [file join $::env(REPORTS) 5_3_eco_drc.rpt] \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+
+# The reroute moves wires, so slew and capacitance are judged again on the final wires. The
+# cells that this repair adds, resizes or moves get their nets routed again on their own.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor 1.0 -gndc_factor $factor -cc_factor $factor
+  set spef [file join $::env(RESULTS) 5_3_eco_$corner.spef]
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+set before [cell_states]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+global_route -end_incremental
+set touched {}
+dict for {name state} [cell_states] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "[dict size $touched] nets routed again after the repair on the final wires"
+if {[dict size $touched]} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc [file join $::env(REPORTS) 5_3_eco_drc.rpt] \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  if {[check_antennas]} {
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc [file join $::env(REPORTS) 5_3_eco_drc.rpt] \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
 }
 check_antennas -report_file [file join $::env(REPORTS) 5_3_eco_antennas.rpt]
 global_connect

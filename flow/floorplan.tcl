@@ -230,6 +230,23 @@ if {$::env(OUTLINE) eq "partition"} {
 # keep-out around every macro
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The partitions fill the rows down to the core's south edge, so the buffers of the lane ports
+# get a row of their own under each partition, in the margin below the core. It is made after
+# the halo cut, one row clear of the partition, and the core ring's south side lies below it.
+if {$::env(OUTLINE) eq "top"} {
+  set band_y [expr {round(($core_y0 - $::env(LANE_PORT_ROWS) * $row_height) * $dbu)}]
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set name [$partition getName]
+    odb::dbRow_create $block ${name}_ports $site [$box xMin] $band_y R0 HORIZONTAL \
+      [expr {([$box xMax] - [$box xMin]) / [$site getWidth]}] [$site getWidth]
+    set region [odb::dbRegion_create $block ${name}_ports]
+    odb::dbBox_create $region [$box xMin] $band_y [$box xMax] [expr {$band_y + [$site getHeight]}]
+    $region setRegionType INCLUSIVE
+    puts [format "row %s_ports at %.2f um, %.2f to %.2f um" $name [um $band_y] [um [$box xMin]] [um [$box xMax]]]
+  }
+}
+
 # pins by edge
 proc span {insts} {
   set x0 1e30

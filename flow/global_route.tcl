@@ -54,9 +54,11 @@ if {[info exists ::env(PARTITION_MASTER)]} {
 
 global_route -congestion_iterations 50 -congestion_report_file [file join $::env(REPORTS) 5_1_congestion.rpt] -verbose
 
-# repair with the routed wires' parasitics
+# repair with the routed wires' parasitics, scan_mode and scan_en judged as well
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
@@ -66,10 +68,14 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS)
 # diodes on the nets that break the antenna rule, from the global route
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 
-# The diodes load nets that the repair above has already judged, so slew and capacitance are
-# repaired again with them.
+# The diodes load nets that the repair above has already judged, so slew, capacitance and hold
+# are repaired again with them. The top's report after this stage had kept four hold misses
+# (-0.079 ns) that the first hold repair had cleared before the diodes.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) 5_1_congestion_diodes.rpt]

@@ -32,7 +32,11 @@ if {$::env(OUTLINE) eq "partition"} {
 } else {
   # the TopMetal2 straps are the top's supply pins
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
-  add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+  # the ring's south side clears the row of the lane ports' buffers under the partitions
+  set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set south_offset [expr {$::env(LANE_PORT_ROWS) * $row_height + 0.72}]
+  add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
+    -core_offsets [list 4.5 $south_offset 4.5 4.5]
   add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}] \
     -extend_to_core_ring

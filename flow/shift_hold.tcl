@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -61,19 +61,6 @@ top: final-top
 abstract-top: final-top
 	$(call flow_run,brx_top,flow-abstract)
 
-# views for chip integration, each level's in a folder of its own
-HANDOFF = $(FLOW_BUILD)/handoff
-
-handoff: abstract-lane abstract-top
-	rm -rf $(HANDOFF)
-	for level in brx_lane brx_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final.spef $(FLOW_BUILD)/$$level/6_final_slow.spef $(FLOW_BUILD)/$$level/6_final_fast.spef \
-	    $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib constraints/$$level.*.sdc \
-	    $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
-
 # every level from a clean build, then the sign-off of each, the partition first, and the
 # project's own checks
 SIGNOFF_START := $(if $(filter signoff,$(MAKECMDGOALS)),$(shell date +%s))
@@ -204,12 +191,12 @@ SYNTH_SETTINGS = DESIGN RTL_FILES RTL_MACROS SYNTH_BLACKBOXES SYNTH_LIB SYNTH_MA
   ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
 FLOORPLAN_SETTINGS = MACRO_LEFS SLOW_LIBS FAST_LIBS CORNERS OUTLINE CORE_UTILIZATION GROWTH DIE_ASPECT \
   PARTITIONS PARTITION_MASTER PARTITION_CHANNEL STRIP_NETLIST STRIP_MACRO_LEFS TOP_MARGIN CORE_MARGIN MACRO_HALO \
-  LANE_BAND STORE_BAND BUFFER_REGION BUFFER_REGION_CELLS WINDOW_GAP PIN_LAYERS
-PDN_SETTINGS = PDN_STRAP_WIDTH PDN_STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PDN_PARTITION_MASTER
+  LANE_BAND STORE_BAND BUFFER_REGION BUFFER_REGION_CELLS WINDOW_GAP PIN_LAYERS LANE_PORT_ROWS
+PDN_SETTINGS = PDN_STRAP_WIDTH PDN_STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PDN_PARTITION_MASTER LANE_PORT_ROWS
 PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN SIGNAL_LAYERS
 SCAN_SETTINGS = SCAN_CHAINS
 CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SKEW_WINDOW CTS_SKEW_BUFFER \
-  CLOCK_SLEW_LIMIT CLOCK_ALIGN CLOCK_ALIGN_CELL \
+  CLOCK_SLEW_LIMIT CLOCK_ALIGN CLOCK_ALIGN_CELL CLOCK_ALIGN_STEP CLOCK_GATE_CELL CLOCK_GATE_DELAY_CELL CLOCK_GATE_STEP \
   SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_LAYERS
 GRT_SETTINGS = SIGNAL_LAYERS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN
 ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN
@@ -240,7 +227,7 @@ flow-cts:
 	$(call stage,4_cts,4_cts.odb,$(RESULTS)/3_scan.hash flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
 
 flow-shift-hold:
-	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),HOLD_MARGIN DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
+	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),SHIFT_HOLD_MARGIN DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
 
 flow-global-route:
 	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)

@@ -281,6 +281,58 @@ if {!$partition} {
     [format "%d partitions in a row, channels at most %.2f um" [llength $blocks] $widest]
 }
 
+# the lane ports' buffers in a row of their own under each partition, clear of the partition and
+# above the core ring, and no lane net through the strip
+if {!$partition} {
+  set band_ok [llength $blocks]
+  foreach inst $blocks {
+    set row NULL
+    foreach candidate [$block getRows] {
+      if {[$candidate getName] eq "[$inst getName]_ports"} {
+        set row $candidate
+      }
+    }
+    if {$row eq "NULL"} {
+      set band_ok 0
+      puts "      no row of port buffers under [$inst getName]"
+      continue
+    }
+    set box [$row getBBox]
+    if {[$box yMax] > [[$inst getBBox] yMin] || [$box yMin] < [$die yMin] || [$box xMin] < [[$inst getBBox] xMin] || [$box xMax] > [[$inst getBBox] xMax]} {
+      set band_ok 0
+      puts "      row [$row getName] is not under [$inst getName]"
+    }
+  }
+  set buffered 0
+  set outside 0
+  foreach bterm [$block getBTerms] {
+    if {![string match lane* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      incr buffered
+      lassign [$cell getLocation] x y
+      set inside 0
+      foreach inst $blocks {
+        set box [$inst getBBox]
+        if {$y < [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+        puts "      [$cell getName] on [$bterm getName] lies at [um $x] [um $y], not under a partition"
+      }
+    }
+  }
+  check [expr {$band_ok && $buffered > 0 && $outside == 0}] \
+    "rows of port buffers under [llength $blocks] partitions, $buffered lane input cells, $outside outside them"
+}
+
 # the routed top's outline, about twice as wide as tall, with the partitions in one row along the
 # south edge and nothing of the top's own below them
 if {!$partition && $final} {

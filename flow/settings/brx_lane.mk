@@ -53,14 +53,23 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_BUFFER_DISTANCE = 100
+# Buffers 300 um apart on the trunk: at 100 um the top's path from the pin to a clock gate held
+# 16 buffers, and the core tree reached the top's registers at 4.7 to 5.3 ns on the estimate.
+CTS_BUFFER_DISTANCE = 300
 CTS_SKEW_WINDOW = 0.3
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
-# shift mode clocks both trees from one pin, so the lane tree is brought within 1 ns of the core tree
-CLOCK_ALIGN = lane_clk core_clk 1.0
+# shift mode clocks both trees from one pin, so the lane tree is brought within 1 ns of the core
+# tree, its latest register at most 2.1 ns here so that the top's 0.5 ns to the pin keeps it
+# under 2.7 ns
+CLOCK_ALIGN = lane_clk core_clk 1.0 2.1
 CLOCK_ALIGN_CELL = sg13g2_dlygate4sd3_1
+CLOCK_ALIGN_STEP = 0.6
+CLOCK_GATE_CELL = sg13g2_slgcp_1
+CLOCK_GATE_DELAY_CELL = sg13g2_buf_4
+CLOCK_GATE_STEP = 0.12
 HOLD_MARGIN = 0.1
+SHIFT_HOLD_MARGIN = 0.1
 REPAIR_MARGIN = 40
 
 # routing

@@ -32,6 +32,8 @@ TOP_MARGIN = 20
 MACRO_HALO = 40
 WINDOW_GAP = 240
 PIN_LAYERS = Metal3 Metal4
+# the lane ports' buffers sit in a row this many rows below the core, under their partition
+LANE_PORT_ROWS = 2
 
 # power grid
 PDN_STRAP_WIDTH = 2.2
@@ -55,13 +57,25 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_BUFFER_DISTANCE = 100
+# Buffers 300 um apart on the trunk: at 100 um the top's path from the pin to a clock gate held
+# 16 buffers, and the core tree reached the top's registers at 4.7 to 5.3 ns on the estimate.
+CTS_BUFFER_DISTANCE = 300
 CTS_SKEW_WINDOW = 0.3
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
-CLOCK_ALIGN =
-CLOCK_ALIGN_CELL = sg13g2_dlygate4sd3_1
+# In shift mode the fabric tree's port registers must lie within 1.5 ns of the mean of all port
+# registers, which are nearly all on the core tree. The estimate reads the core tree about
+# 0.4 ns later than the routed extraction and the fabric tree as routed, so the fabric tree is
+# brought within 1.7 ns of the core's estimated mean, with its latest register at most 2.6 ns.
+CLOCK_ALIGN = fabric_clk core_clk 1.7 2.6
+CLOCK_ALIGN_CELL = sg13g2_dlygate4sd1_1
+CLOCK_ALIGN_STEP = 0.5
+CLOCK_GATE_CELL = sg13g2_slgcp_1
+CLOCK_GATE_DELAY_CELL = sg13g2_buf_4
+CLOCK_GATE_STEP = 0.12
 HOLD_MARGIN = 0.1
+# a partition's scan chain end left 0.234 ns ahead of the mean at the fast corner in shift
+SHIFT_HOLD_MARGIN = 0.4
 REPAIR_MARGIN = 40
 
 # routing
