@@ -211,11 +211,10 @@ listed there.
        sampled on those edges went unseen and ended with OKAY, so a read
        returned zero and a write was lost.
      - high
-     - ``hreadyout`` is held low while the fabric domain is in reset. The
-       chip wires the slave's ``hready`` to its own ``hreadyout`` or leaves
-       the slave unaddressed until two edges after the release.
+     - ``hreadyout`` was held low while the fabric domain was in reset,
+       which R12 found against AHB-Lite. Replaced by the fix of R12 and R15.
      - bench run ``resets`` (an access on each of the first four edges after
-       a fabric reset)
+       a fabric reset), bench run ``ahb_reset``
 
    * - A2
      - With ``core_rst_n`` held low from power-up, registers with an
@@ -233,3 +232,72 @@ The budget read found these sound: the one-cycle CRC-32 step with its 8:1
 group-context select (about 6 ns of 9.7), the pin counts on the partition
 and top north edges, routing past the SRAMs in the side channels, and the
 core insertion (about 4.3 ns to the farthest elastic-buffer clock pin).
+
+The closure plan that followed the first full sign-off run had the same
+review, in one read that hunted fixes that break another target in another
+mode or corner. Rows R12 to R15 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The slave held ``ahb_hreadyout`` low in reset and for two fabric
+       edges after ``fabric_rst_n`` rose. An AHB-Lite bus whose HREADY is
+       shared stalls while the block's fabric reset is held, and on a bus
+       whose master has its own HREADY an access on the first two edges
+       after the release is lost.
+     - high
+     - The slave takes ``fabric_rst_n`` as HRESETn, released on a
+       ``fabric_clk`` edge and timed as an input, drives ``ahb_hreadyout``
+       high in reset and samples an address phase from the first edge after
+       the release.
+     - bench run ``ahb_reset`` (a master with its own HREADY,
+       ``ahb_hreadyout`` high through a fabric reset, an access on each of
+       the first three edges after the release)
+   * - R13
+     - The partitions sit on the core's south edge and the margin below has
+       no rows, so the top's buffers of the lane ports were placed in the
+       strip and each lane net ran about 3.3 mm (antenna ratio up to 1,868
+       against 200).
+     - high
+     - A row of the floorplan under each partition, made after the halo
+       cut and clear of the partition and the core ring, with its followpins
+       joined to the grid; the lane ports' buffers are placed in it by
+       region.
+     - top sign-off antenna and electrical checks, the floorplan check's
+       band row, the closure run record
+   * - R14
+     - With the core window at 3.2 to 3.9 ns, the mean of the top's port
+       registers in ``shift`` is about 3.55 ns. A fabric tree at 2.2 ns with
+       0.3 ns of skew puts its earliest port register 1.65 ns before the
+       mean, over the 1.5 ns limit.
+     - high
+     - Every fabric port register at least M - 1.3 ns and at most 2.7 ns,
+       M measured on the built core tree, with the delay ahead of the fabric
+       tree sized from it, and the core's late edge at about 3.9 ns (see
+       Clock trees in the specification).
+     - top sign-off ``clocks`` in ``shift`` at every corner, ``check-clocks``
+   * - R15
+     - After the R12 change the bridge's core half leaves its synchronized
+       reset up to about 50 ns after the fabric release, so a transfer on the
+       first fabric edges meets a core half still in reset.
+     - medium
+     - A transfer taken before the core half runs waits in its data phase
+       and then completes. The integration notes require HRESETn released
+       on a ``fabric_clk`` edge within the AHB input budget.
+     - bench run ``ahb_reset`` (an access on the first edge with the core
+       edge just missing the release), top sign-off recovery and removal on
+       ``fabric_rst_n``
+
+The same read found these sound: lane-input hold at the 2.7 ns lane cap with
+short wires from the band (about 0.2 ns plus the pin-to-D delay), the Gray
+buses under tree shifts, SRAM input hold with 0.35 ns of partition skew,
+lengthening the fabric tree, since the AHB budgets count from its mean and
+the bridge's paths are latency-free, and padding the shift outputs, which
+keep over 8 ns of setup in ``func``.

@@ -181,9 +181,9 @@ proc mean {values} {
 # The tree builder reaches every clock gate on its macro branch, ahead of the registers that
 # launch the gate's enable by the gate's own delay and its branch below, and that lead comes off
 # the enable path. Each gate is delayed ahead of its own clock pin, a few cells a round, as long
-# as its latest register stays at or before the clock's 98th percentile. The gate then sits in
-# the tree as close to a leaf beside its registers as the window allows, and the padding below is
-# left for free registers.
+# as its latest register stays at or before the mean arrival of the clock's registers, so that
+# the padding that the round below would put on the gate's leaves goes ahead of the gate instead
+# and the mean, which sets the shift mode's port budgets, does not move.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -215,7 +215,7 @@ for {set round 0} {$round < 4} {incr round} {
   set references {}
   dict for {clock pairs} $arrivals {
     set times [lsort -real [lmap {pin time} $pairs {set time}]]
-    dict set references $clock [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+    dict set references $clock [mean $times]
   }
   set delayed 0
   foreach gate $gates {

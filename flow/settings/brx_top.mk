@@ -65,11 +65,14 @@ CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
 # In shift mode the fabric tree's port registers must lie within 1.5 ns of the mean of all port
 # registers, which are nearly all on the core tree. The estimate reads the core tree about
-# 0.4 ns later than the routed extraction and the fabric tree as routed, so the fabric tree is
-# brought within 1.7 ns of the core's estimated mean, with its latest register at most 2.6 ns.
-CLOCK_ALIGN = fabric_clk core_clk 1.7 2.6
+# 0.4 ns later than the routed extraction, and the fabric tree's latest register rose 0.16 ns in
+# the repair after this step and 0.1 ns from the estimate to the extraction. So the fabric tree is
+# brought within 1.7 ns of the core's estimated mean, and stops before its latest register passes
+# 2.3 ns, which leaves it about 2.6 ns routed against its 2.7 ns limit. One delay cell adds about
+# 0.2 ns, the first 0.48 ns.
+CLOCK_ALIGN = fabric_clk core_clk 1.7 2.5
 CLOCK_ALIGN_CELL = sg13g2_dlygate4sd1_1
-CLOCK_ALIGN_STEP = 0.5
+CLOCK_ALIGN_STEP = 0.2
 CLOCK_GATE_CELL = sg13g2_slgcp_1
 CLOCK_GATE_DELAY_CELL = sg13g2_buf_4
 CLOCK_GATE_STEP = 0.12
