@@ -54,8 +54,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
-# The reroute moves wires, so slew and capacitance are judged again on the final wires. The
-# cells that this repair adds, resizes or moves get their nets routed again on their own.
+# The reroute moves wires, so slew and capacitance are judged again on the wires it gave. If the
+# repair changes any cell, the level is routed once more in the same way, and the wires of that
+# last route are reported. An incremental route is not used: the resizer refuses it once the
+# extracted parasitics are read (EST-0104).
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -64,47 +66,50 @@ proc cell_states {} {
   return $states
 }
 
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor 1.0 -gndc_factor $factor -cc_factor $factor
-  set spef [file join $::env(RESULTS) 5_3_eco_$corner.spef]
-  write_spef $spef
-  read_spef -corner $corner $spef
-}
-report_check_types -max_slew -max_capacitance -violators -max_count 20
-set before [cell_states]
-global_route -start_incremental
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
-set_case_analysis 0 [get_ports scan_mode]
-detailed_placement
-global_route -end_incremental
-set touched {}
-dict for {name state} [cell_states] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+proc read_extraction {} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor 1.0 -gndc_factor $factor -cc_factor $factor
+    set spef [file join $::env(RESULTS) 5_3_eco_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
   }
 }
-puts "[dict size $touched] nets routed again after the repair on the final wires"
-if {[dict size $touched]} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+
+proc route_again {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -congestion_iterations 50 -verbose
   detailed_route -output_drc [file join $::env(REPORTS) 5_3_eco_drc.rpt] \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  if {[check_antennas]} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route -output_drc [file join $::env(REPORTS) 5_3_eco_drc.rpt] \
       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   }
+}
+
+read_extraction
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+set before [cell_states]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+set changed 0
+dict for {name state} [cell_states] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    incr changed
+  }
+}
+puts "$changed cells added, resized or moved by the repair on the routed wires"
+if {$changed} {
+  route_again
+  read_extraction
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
 }
 check_antennas -report_file [file join $::env(REPORTS) 5_3_eco_antennas.rpt]
 global_connect
