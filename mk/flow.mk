@@ -227,7 +227,7 @@ flow-cts:
 	$(call stage,4_cts,4_cts.odb,$(RESULTS)/3_scan.hash flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
 
 flow-shift-hold:
-	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),SHIFT_HOLD_MARGIN DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
+	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),HOLD_MARGIN SHIFT_OUTPUT_MARGIN SHIFT_OUTPUT_CELL DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
 
 flow-global-route:
 	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)

@@ -77,8 +77,10 @@ CLOCK_GATE_CELL = sg13g2_slgcp_1
 CLOCK_GATE_DELAY_CELL = sg13g2_buf_4
 CLOCK_GATE_STEP = 0.12
 HOLD_MARGIN = 0.1
-# a partition's scan chain end left 0.234 ns ahead of the mean at the fast corner in shift
-SHIFT_HOLD_MARGIN = 0.4
+# a partition's scan chain end left 0.234 ns ahead of the mean at the fast corner in shift, where
+# the flow's estimate had it met with 0.1 ns to spare
+SHIFT_OUTPUT_MARGIN = 0.45
+SHIFT_OUTPUT_CELL = sg13g2_dlygate4sd1_1
 REPAIR_MARGIN = 40
 
 # routing
