@@ -2,13 +2,14 @@ Protocol models
 ===============
 
 The sequence window and the page ownership between the lanes, the window and
-the engines are checked with two Murphi models before the window RTL is
-written. The message model (``models/window_messages.m``) treats every
-transfer between a lane, the window and an engine as one atomic step, in any
-order. The pipeline model (``models/window_pipeline.m``) steps the window's
-read-modify-write pipeline one core cycle at a time with the latencies and
-spacings of the specification. Both are checked by ``make -C models model``,
-which translates each model to C with rumur, compiles it with
+the engines are checked with two Murphi models. The message model
+(``models/window_messages.m``) was written from the plan before the window
+RTL and treats every transfer between a lane, the window and an engine as
+one atomic step, in any order. The pipeline model
+(``models/window_pipeline.m``) steps the window as ``seq_window`` and
+``delivery`` build it, one core cycle at a time. Both are checked by
+``make model``, which installs the Debian package ``rumur`` when it is
+missing, translates each model to C with rumur, compiles it with
 ``cc -O2 -mcx16`` and runs it for at most five minutes. A verifier that finds
 an error, runs out of time or crashes fails the target.
 
@@ -34,55 +35,59 @@ cell, loss mark or close that reaches the engine out of turn.
 Pipeline model
 --------------
 
-One rule is one core cycle. The lanes and software are the inputs of the
-cycle: at most one lane stores a cell, the loss timeout may expire while the
-group waits, and the group may be disabled or enabled. The window holds the
-following tables.
+The pipeline model (``models/window_pipeline.m``) follows ``seq_window``
+and ``delivery`` register by register for one group on one engine, with
+the timer scan of ``timebase`` reduced to an input. One rule is one core
+cycle. Its inputs are an arrival on one lane, a write of the enable bit,
+an expiry found by the timer scan, whether the scan's word shows the group,
+and whether the engine has credit. Every signal of the cycle is worked out
+from the registers first, and the registers are then written in the RTL's
+order of assignment, the later assignment winning. The model holds these
+tables and stages.
 
 .. list-table::
    :header-rows: 1
 
-   * - Table
+   * - Table or stage
      - Contents
-     - Written
-   * - arrival capture
-     - one notice per lane (``arr_`` in)
-     - when the lane raises ``arr_valid``, cleared when the window takes it
-   * - valid flip-flops
-     - one bit per slot
-     - set by a stored arrival, cleared by delivery and scrub, cleared by a
-       core reset
-   * - window RAM
-     - lane and page of each slot
-     - in the same cycle as its valid bit
-   * - group registers
-     - ``E(g)``, started, enabled, scrubbing and scrub index, beyond SID
-     - by the window check
-   * - read stage
-     - the RAM word read in the previous cycle and its command
-     - by a delivery or scrub read, cleared when its command leaves
-   * - lane spacing
-     - cycles left before the next command to each lane (0 to 6)
-     - on every command
-   * - engine reads
-     - each cell in flight to the engine and the cycles until its last word
-     - on every read command
+   * - arrival capture and held registers
+     - one notice per lane each, offered to the window round-robin, the
+       held notice ahead of the captured one
+   * - check stage
+     - the arrival in its compare and update cycles, its registered outcome,
+       the wait for its lane when it is discarded and the repeated compare
+       after a step of its group
+   * - shared slot word
+     - the user of the word in each cycle: a compare, a head evaluation, a
+       search or the timer scan
+   * - slot valid bits and window RAM
+     - one valid bit and one word (lane, page) per slot; a word is
+       undefined while its bit is clear
+   * - head cache
+     - head state (empty, unknown, fetch, ready) and the cached lane and page
+   * - reference and beyond registers
+     - reference state, beyond-window flag and SID, reference slot, expiry
+   * - search and scrub
+     - the two search cycles with their found flags, and the scrub sequencer
+       with its slot and discard
+   * - window RAM port
+     - the request flops, the read and its return two cycles later, with the
+       kind and slot of each read
+   * - step registers
+     - the step granted in the previous cycle, its slot and whether it was a
+       cell
+   * - delivery
+     - the lane spacing counters, the engine spacing counter and the
+       registered cell and mark open flags
 
-Each cycle runs in this order. Last words and marks reach the engine. The
-read stage sends its command when the lane has had no command for six cycles
-and, for a read, the engine's input is free for six words. The window check
-then does one action: the first of an arrival (offered round-robin, and taken
-only if the command that it needs can leave in this cycle), a scrub read, a
-close, a delivery read and a loss step. Software writes take effect at the
-end of the cycle. A read command reaches the engine's input from cycle n + 5
-and its last word in cycle n + 10, and a loss or close mark reaches the
-engine in the next cycle.
-
-The core reset is not a rule of the pipeline model. It clears every flip-flop
-and frees every page, and the window RAM keeps its words behind clear valid
-bits. The model keeps every RAM word undefined while its valid bit is clear,
-so any read of a stale word is an error, and the state after a reset is then
-the start state.
+Commands and marks are checked when delivery issues them. A cell and a mark
+reach the crossbar five cycles after their issue, so the issue order is the
+order at the engine, and a mark or cell issued within the engine spacing of
+an earlier cell is an error because its words would meet on the engine
+input. A discard frees its page at issue. A read frees its page at issue
+too, which lets the lane reuse a page earlier than the real lane can, so a
+stale reference that the window keeps is caught even when it would only be
+used later.
 
 Sizes
 -----
@@ -101,7 +106,7 @@ Sizes
    * - pages per lane
      - 256
      - 2
-     - 2
+     - 2, at most 3 cells stored in all
    * - groups, engines
      - 16, 2
      - 1, 1
@@ -118,30 +123,44 @@ Sizes
      - 2048
      - 4
      - 4
-   * - stored SID offsets
+   * - SID offsets of an arrival
      - any
      - any
      - 0, 1, 2 and 7
-   * - lane spacing, engine spacing, read latency
-     - 7, 6, 10
+   * - lane spacing, engine spacing (cycles)
+     - 7, 6
      - one command or read per lane
-     - 7, 6, 10
+     - 4, 3
+   * - arrivals in one cycle
+     - up to 4
+     - one step
+     - at most 1
 
-Two lanes are the fewest in which two notices wait for the round-robin and two
-commands compete for the engine. Two pages per lane let a lane hold a cell in
-the window while its command port is busy with another page, which two of the
-counterexamples below need. A modulus of 8 with a window of 2 and a late limit
-of 4 keeps the design's order (window below the late limit, late limit at half
-the modulus). It gives the head and one further slot, two beyond-window
-offsets, so that the furthest one is kept, and SIDs that share a slot (s and
-s + 2). The pipeline keeps the design's spacings and latency because the
-faults it looks for depend on them.
+Two lanes are the fewest in which two notices wait for the round-robin and a
+bypass meets a stored head of the other lane. Two pages per lane let a lane
+hold a cell in the window while it sends another. A modulus of 8 with a
+window of 2 and a late limit of 4 keeps the design's order (window below the
+late limit, late limit at half the modulus), gives the head and one further
+slot, and gives SIDs that share a slot (s and s + 2). The window of 2 has one
+16-slot block, so the block pick of the search is not exercised.
 
-One group was kept in both models. The message model with two groups on one
-engine had not finished after 280 s and 21 million states. Lanes and pages are declared symmetric, every SID of the
-group is shifted after each step so that ``E(g)`` is zero, and the check
-epochs are flipped so that the engine's is zero. These are symmetries of the
-protocol and change no result.
+The pipeline model keeps the latencies of the window's own pipeline (the
+compare and update cycles, the step's clear in the next cycle, and the
+window RAM's request, read and return over three cycles) and scales the
+lane and engine spacings down to 4 and 3 cycles. At the design's 7 and 6
+cycles, with every arrival offset and the third credit level, the search had
+passed 6.8 million states after 300 s without finishing. With the spacings
+scaled the search covers 3.2 million states in 194 s. The spacings set how
+long a command waits for its lane or engine. Scaled, a wait is still as long
+as the window's own three-cycle read, so a head fetch, a search or a scrub
+read can still fall inside it, but an interleaving that needs a longer wait
+is not checked.
+
+Lanes and pages are declared symmetric. The message model shifts every SID
+of the group after each step so that ``E(g)`` is zero. The pipeline model
+shifts by multiples of the window only, so that no slot index changes, which
+leaves ``E(g)`` at 0 or 1. Both flip the epochs so that the engine's is
+zero. These are symmetries of the protocol and change no result.
 
 Properties
 ----------
@@ -152,34 +171,48 @@ Properties
    * - Property
      - Check
    * - page ownership
-     - a stored page is referred to by exactly one of: arrival notice, valid
-       slot, read stage, command, read bus or read in flight, and a free page
-       by none; freeing a free page or commanding it is an error
+     - a stored page is referred to by exactly one of: capture or held
+       register (or the message model's notice), check stage, valid slot
+       (leaving out a slot whose clear is written in this cycle), command or
+       read in flight, and a free page by none; a command for a free page is
+       an error; the cached head and the scrub's discard name a stored page
    * - data
-     - the cell that reaches the engine holds the SID that the window
-       delivered; a valid slot holds a SID that maps to it and lies within
-       the window
+     - the page that a read command names holds the SID that the window
+       delivers; the cached head is the word of the head slot; a head read or
+       scrub that returns a slot without a cell is an error; a valid slot
+       holds a SID that maps to it and lies within the window
    * - order
-     - the cells and loss marks of the group reach the engine in SID order
-       with no gap, and no cell of a closed frame reaches the engine after
-       its close
+     - the cells and loss marks of the group leave in SID order with no gap,
+       no cell of a closed frame leaves after its close, and no cell or mark
+       meets an earlier cell on the engine input
    * - window state
      - the beyond SID is never passed; a disabled group that has finished
-       its scrub holds no cell
+       its scrub holds no cell; ``E(g)`` is never stepped and loaded in one
+       cycle; a held notice is never overwritten
    * - deadlock freedom
-     - from every state, once traffic stops, a state is reachable in which
-       every page is free, no scrub runs and no mark is pending
+     - the verifier's stuttering check: once traffic stops, every state that
+       is not drained has a step that changes it; the message model also
+       proves that a drained state is reachable from every state
        (``liveness``)
 
 Traffic stops through a rule that ends new cells, disables and resets for the
-rest of the run. Without it the liveness property would be met by a disable
-or reset from any state. Deadlock detection of the verifier is off, because a
-drained state after the stop has no step left.
+rest of the run. A drained state (every page free, no scrub, no pending mark,
+and in the pipeline model no arrival or check in progress) has its own rule,
+which toggles a bit that nothing reads, so the stuttering check does not
+report it. In the pipeline model every input after the stop is fixed to
+the one that lets the pipeline drain: the engine has credit, the scan shows
+the group and a reference expires at once. Each state then has one
+successor, and a pipeline that waits forever maps onto itself and is
+reported as a deadlock. A livelock, in which the drain goes round a loop of
+different states, is not caught by this check. The liveness property was
+dropped from the pipeline model because rumur proves it on one thread and
+had 3.2 million constraints left after the search.
 
 Results
 -------
 
-From ``make -C models model THREADS=4`` at commit 2846dfc, both passing:
+From ``make model BUILD=/var/cache/brx-h-model`` (4 threads) on the working
+tree of commit 974a301 with the present models, both passing:
 
 .. list-table::
    :header-rows: 1
@@ -190,27 +223,25 @@ From ``make -C models model THREADS=4`` at commit 2846dfc, both passing:
      - State size
      - Time
    * - window_messages
-     - 2,292,774
-     - 14,384,963
-     - 139 bits
-     - 69 s
+     - 2,292,785
+     - 14,384,986
+     - 141 bits
+     - 82 s
    * - window_pipeline
-     - 1,358,388
-     - 5,998,066
-     - 136 bits
-     - 172 s
+     - 3,204,568
+     - 35,121,603
+     - 226 bits
+     - 194 s
 
-The search takes about 25 s of each run, and the rest proves the liveness
-property, which rumur does on one thread.
-
-The faults in the next section were found by the models as first written.
-They failed the order check (M1, P1, P2), the slot check (M2) and the close
-check (M3). Three further runs of the message model put a fault in on
-purpose: a duplicate that is dropped without a discard fails page ownership,
-a delivery that advances ``E(g)`` before it takes the SID for its command
-fails the data check, and a model without the loss step fails the liveness
-property. The beyond-SID and idle-group invariants and the errors of the
-lane's command port have not yet been seen to fail.
+The pipeline model found no counterexample in the RTL's window. Three
+copies of it with a fault put in fail as they should: a check stage that
+discards only beyond-window cells fails the deadlock check after 61,845
+states, a compare that is not done again after a step of its group fails the
+slot check, and a bypass that does not wait for the head to be seen empty
+fails the slot check. The ownership check, the order checks at the engine
+and the beyond and idle-group invariants of the pipeline model have not yet
+been seen to fail. The message model's own new deadlock check has not been
+seen to fail either.
 
 Counterexamples
 ---------------
@@ -245,20 +276,14 @@ Counterexamples
        disabled, the scrub finds no stored cell and the close mark reaches
        the engine before cell 2, which then opens a new frame.
      - The close waits until no read for the engine is queued or in flight.
-   * - P1
-     - pipeline
-     - The head SID 6 is read from the window RAM and waits in the read
-       stage while lane 0 is within its seven-cycle spacing. ``E`` is now 7,
-       its slot is empty and a beyond-window cell waits. The timeout expires
-       and the mark for SID 7 reaches the engine before SID 6 is even
-       commanded.
-     - A loss step or close also waits for the read stage to hold no read.
-   * - P2
-     - pipeline
-     - The head SID 6 waits in the read stage for lane 0. SID 7 arrives on
-       lane 1 with nothing stored and nothing beyond, so it is bypassed and
-       its last word reaches the engine before SID 6.
-     - As M2: a delivery in the read stage counts as backlog.
+
+P1 and P2 were found by an earlier pipeline model of the plan, in which a
+delivery read the head's word after ``E(g)`` had moved and waited with it
+in a read stage. The RTL has no such stage. It reads the head's word into
+the head cache before the step, holds a group's steps back while its check
+stage updates it, and gives a bypass only to a head that has been seen
+empty. The present model, which steps that pipeline, finds neither case
+and no other.
 
 Each case is a testbench run that forces the collision and checks the stream
 and the counters:
@@ -274,64 +299,74 @@ and the counters:
 - M3: ``GROUP_ENABLE`` bit g is cleared in each of the 12 cycles after a read
   command for group g. The delivered cell leaves inside the frame that is
   closed with ``tuser`` = 3'b100, never in a new frame after re-enabling.
-- P1: as M1, with the head waiting for its lane because a duplicate's
-  discard went to that lane in the previous cycles.
-- P2: the head of group g comes from lane 0 just after another command to
-  lane 0, and SID n + 1 arrives on lane 1 in the cycles that follow. The
-  stream carries SID n before SID n + 1.
+
+The bench cases for P1 and P2 (a head that waits for its lane behind a
+duplicate's discard, and an arrival of SID n + 1 on the other lane in the
+cycles after) stay in the ``collisions`` run, because the RTL's cached head
+and held-back rule are what they test.
 
 Decisions
 ---------
 
-Writing the models forced these choices. They belong in the specification.
+Writing the models forced these choices, and the pipeline model checks them
+as the RTL builds them.
 
-- The window does one group action per cycle. Its order is arrival, scrub
-  read, close, delivery read, loss step.
-- A stored arrival sets its valid bit and writes its window RAM word in the
-  same cycle, so a delivery read in the next cycle finds the word and needs
-  no bypass.
-- A delivery reads the window RAM, clears the valid bit and advances
-  ``E(g)`` in one cycle. The lane of the cell is known only from that word,
-  so the command waits in the read stage for the lane's spacing and the
-  engine. No other RAM read starts while the read stage is full. A scrub
-  read uses the same stage for its discard.
-- The read stage has the lane's command port first, and the window check
-  sees its command in the same cycle.
-- An arrival whose outcome needs a command (bypass or discard) stays in its
-  capture register until its lane is free, and the round-robin then offers
-  the other lane.
-- The engine's input is free for a new cell six cycles after the previous
-  read command. A loss or close mark waits until the last word of every
-  earlier read has reached the engine, ten cycles after its command, and
-  until the read stage holds no read.
-- The bypass needs no stored cell, no beyond-window wait and no delivery in
-  the read stage.
+- The arrival path offers one notice per cycle, round-robin over the lanes,
+  a held notice ahead of a new one.
+- A bypass is given only to an arrival with ``d = 0`` whose head has been
+  evaluated empty, or to the first arrival after an enable, and only while
+  the check stage is empty. It yields to every step that could be granted
+  with it on its lane or engine, and to a scrub step.
+- The compare and the update of an arrival take two cycles. A compare that
+  sees a step of its group in the second cycle is done again, and the
+  group's steps are held back while its update is pending.
+- A store waits for a cycle in which no slot clear is written and the word
+  is not used for a head evaluation, so the one slot write of a cycle is
+  never lost.
+- A stored arrival sets its valid bit in its update cycle and writes its
+  window RAM word in the next, and a read of that slot can reach the RAM
+  only after the write.
+- The head's word is read into the head cache before the step. A step
+  clears its slot in the next cycle, while the group's head is unknown.
+- A discard keeps its lane free of every other command until it is sent.
+- A loss step needs an expired reference and a head seen empty, and a loss
+  or close mark is sent only when the engine's input is clear of the last
+  cell, six cycles after it.
 - The beyond-window register keeps the furthest SID, by offset from
-  ``E(g)``, and is cleared when ``E(g)`` passes it by delivery or by loss.
-- A write of 1 to the enable bit during a scrub has no effect.
+  ``E(g)``, and is cleared when ``E(g)`` passes it by delivery, by loss or by
+  a bypass of it.
+- A write of 1 to the enable bit during a scrub has no effect, and the scrub
+  sends its close mark before its first discard.
 - A discard command frees its page at once, and a read frees it after the
   last word.
-- The first arrival after an enable sets ``E(g)`` and is then handled as
-  offset 0, so it may be bypassed.
 
 Left out
 --------
 
-- A second group. The cases left unchecked are two groups sharing an engine
-  or a lane's command port, a disable of one group while another delivers,
-  and the page limit of each engine.
-- Time. The reference cell, its coarse arrival time and ``TIMEOUT`` are
-  replaced by a timeout that may expire whenever the group waits, so the
-  choice of reference, the 2,048 us wrap of the stored time and the length
-  of a wait are not checked.
+- A second group. The cases left unchecked are two groups sharing an engine,
+  a lane's command port or the shared slot word, a disable of one group
+  while another delivers, the step and evaluation round-robins, and the page
+  limit of each engine.
+- Time. The reference cell, its coarse arrival time, the timer scan's
+  one group per cycle and ``TIMEOUT`` are replaced by an expiry that may be
+  found in any cycle while the reference is valid, so the choice of
+  reference time, the 2,048 us wrap of the stored time and the length of a
+  wait are not checked.
+- Credit. The engine's 19 credits are replaced by an input that either
+  allows the next cell and mark or allows neither, so a cell held back while
+  a mark still has credit is not checked.
 - Frames. The engine checks order only, so the frame that a loss mark falls
   on, the end-of-frame hold, the engine buffer space and stream back-pressure
   are not modelled.
-- The lane's side. Parsing, the elastic buffer, the seventh-cycle write slot
-  and lane resets are absent. Each lane posts a notice only when its capture
-  register is empty, which the rate of one cell per 106 core cycles gives, so
-  an overrun of the capture register is not checked.
-- Fairness. The liveness property asks that some path drains the window, so
-  a discard that waits behind a long run of reads to its lane is not caught.
-- In the pipeline model, stored cells with offsets 3 to 6 and the core reset.
-  Offset 3 behaves as offset 2 and offsets 4 to 6 as offset 7 when taken.
+- The lane's side. Parsing, the elastic buffer, the lane's read latency and
+  lane resets are absent. Each lane posts a notice only when its capture and
+  held registers are empty, which the rate of one cell per 106 core cycles
+  gives, and at most one lane posts in a cycle, so an overrun of the held
+  register and two notices captured in one cycle are not checked.
+- In the pipeline model, the design's lane and engine spacings (scaled to 4
+  and 3 cycles), arrivals at offsets 3 to 6 (offset 3 is beyond the window
+  as 2 is, and 4 to 6 are late as 7 is), more than three stored cells, the
+  core reset, livelock during the drain, and a drain under any input other
+  than the favourable one.
+- Fairness. Neither model asks that every path drains, so a discard that
+  waits behind a long run of reads to its lane is not caught.

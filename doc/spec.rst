@@ -372,12 +372,13 @@ under Counterexamples):
   reaches the engine after the last word of every cell commanded before it
   (M1, M3).
 
-The pipeline model checks these orders on a window with a read stage, in
-which a step reads the head's word and then waits for its lane. The built
-window reads the head's word before the step instead, so no step waits
-after ``E(g)`` has moved. The models have not been brought up to that
-pipeline, and the ``collisions`` bench run forces each of their
-counterexamples on the RTL.
+The first pipeline model checked these orders on a window with a read
+stage, in which a step read the head's word and then waited for its lane.
+The built window reads the head's word before the step instead, so no step
+waits after ``E(g)`` has moved. The pipeline model now follows the built
+window and delivery register by register (see Protocol models), and the
+``collisions`` bench run still forces each counterexample of the first
+model on the RTL.
 
 ``cell_crossbar`` routes each lane's read bus to the engine that the command
 named. The select is set when the command leaves and is applied ahead of the

@@ -1,14 +1,18 @@
 MODELS := window_messages window_pipeline
 BUILD ?= ../build/models
 THREADS ?= 4
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering
 CFLAGS := -O2 -mcx16
 
-.PHONY: model
+.PHONY: model rumur
 .SECONDARY:
 model: $(MODELS:%=$(BUILD)/%.log)
 
-$(BUILD)/%.c: %.m
+# rumur is the Debian package of the same name
+rumur:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+$(BUILD)/%.c: %.m | rumur
 	mkdir -p $(BUILD)
 	rumur $(RUMUR_FLAGS) --output $@ $<
 

@@ -92,6 +92,7 @@ var
   groups : array [Group] of GroupState;
   engines : array [Engine] of EngineState;
   traffic : boolean;
+  tick : boolean;
 
 function engine_of(g : Group) : Engine;
 begin
@@ -299,6 +300,7 @@ startstate "power on"
 begin
   reset_all();
   traffic := true;
+  tick := false;
 end;
 
 -- after this no cell is stored and no group is disabled or reset, so the
@@ -308,6 +310,24 @@ rule "traffic stops"
 ==>
 begin
   traffic := false;
+end;
+
+function drained() : boolean;
+begin
+  return !traffic
+    & forall l : Lane do forall p : Page do lanes[l].pages[p].state = Free endforall endforall
+    & forall g : Group do !groups[g].scrubbing endforall
+    & forall e : Engine do !engines[e].mark.valid endforall;
+end;
+
+-- a drained state has no step of the protocol left, so it toggles tick to
+-- stay clear of the verifier's deadlock check, which then reports every
+-- other state without a step that changes it
+rule "drained"
+  drained()
+==>
+begin
+  tick := !tick;
 end;
 
 -- lane stores a cell and posts its notice
@@ -606,7 +626,4 @@ invariant "idle group holds no cell"
   endforall;
 
 liveness "every page returns to the free list once traffic stops"
-  !traffic
-  & forall l : Lane do forall p : Page do lanes[l].pages[p].state = Free endforall endforall
-  & forall g : Group do !groups[g].scrubbing endforall
-  & forall e : Engine do !engines[e].mark.valid endforall;
+  drained();
