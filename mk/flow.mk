@@ -25,7 +25,7 @@ cts-lane: scan-lane
 	$(call flow_run,brx_lane,flow-cts flow-shift-hold)
 
 route-lane: cts-lane
-	$(call flow_run,brx_lane,flow-global-route flow-route flow-eco)
+	$(call flow_run,brx_lane,flow-global-route flow-route flow-eco flow-eco-final)
 
 final-lane: route-lane
 	$(call flow_run,brx_lane,flow-final flow-gds)
@@ -51,7 +51,7 @@ cts-top: scan-top
 	$(call flow_run,brx_top,flow-cts flow-shift-hold)
 
 route-top: cts-top
-	$(call flow_run,brx_top,flow-global-route flow-route flow-eco)
+	$(call flow_run,brx_top,flow-global-route flow-route flow-eco flow-eco-final)
 
 final-top: route-top
 	$(call flow_run,brx_top,flow-final flow-gds)
@@ -204,7 +204,7 @@ ECO_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ANTENNA_DIODE 
 FINAL_SETTINGS = FILL_CELLS RCX_RULES
 GDS_SETTINGS = GDS_FILES
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-abstract flow-checks flow-picture check-floorplan
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-eco-final flow-abstract flow-checks flow-picture check-floorplan
 
 flow-synth:
 	$(if $(RTL_FILES),,$(error no RTL for $(DESIGN)))
@@ -238,8 +238,11 @@ flow-route:
 flow-eco:
 	$(call stage,5_3_eco,5_3_eco.odb,$(RESULTS)/5_2_route.hash flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
 
+flow-eco-final:
+	$(call stage,5_4_eco,5_4_eco.odb,$(RESULTS)/5_3_eco.hash flow/eco_final.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco_final.tcl)
+
 flow-final:
-	$(call stage,6_final,6_final.odb,$(RESULTS)/5_3_eco.hash flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
+	$(call stage,6_final,6_final.odb,$(RESULTS)/5_4_eco.hash flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
 
 flow-gds:
 	$(call stage,6_gds,6_final.gds,$(RESULTS)/6_final.hash flow/gds.py $(GDS_FILES),$(GDS_SETTINGS),$(KLAYOUT_GDS))
