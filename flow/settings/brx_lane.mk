@@ -81,7 +81,10 @@ ROUTE_ITERATIONS = 64
 
 # repair on the routed wires, extracted at sign-off's RC
 ECO_REPAIR = 1
-ECO_MARGIN = 20
+# Each reroute moved the bank registers' output nets by a third or more: a net the ECO left under
+# 240 fF came out at 321 fF, and one more reroute took another to 400 fF. The ECO therefore
+# repairs to 40% under the limits, as global routing does.
+ECO_MARGIN = 40
 # sign-off read 0.18 ns less setup slack on a register read path than this round's extraction
 ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.03
