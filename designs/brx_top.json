@@ -90,6 +90,7 @@
       "+test=backpressure",
       "+test=disable",
       "+test=ahb",
+      "+test=ahb_reset",
       "+test=backlog",
       "+test=collisions",
       "+test=sweep"

@@ -1090,8 +1090,19 @@ larger than the 64 us unit of stored times. Each run is selected by
    * - ``ahb``
      - every register, reserved words, unmapped range, wrong sizes and
        alignment, pipelined transfers, counter traffic then clearing writes
+       of every pair
      - reset values, access types, ERROR cases, counter clearing,
        ``ENGINE_MAX_DELAY``
+   * - ``ahb_reset``
+     - a master with its own HREADY on an AHB-Lite bus model with a default
+       slave; fabric resets released 1.0 ns after a ``fabric_clk`` edge,
+       the shortest of one period among them; accesses on each of the first
+       three edges after the release, on the first edge with a core edge
+       0.2 ns and 1.2 ns before the release, after a reset that cut a lane
+       read, and while ``core_rst_n`` is held low
+     - ``ahb_hreadyout`` high with OKAY and zero data on every edge of a
+       fabric reset, OKAY and the written value on each access after the
+       release, ERROR and no write in a core reset
    * - ``backlog``
      - long backlogs of two groups of different engines interleaved on one
        lane behind held heads, released while that lane receives at full
@@ -1110,10 +1121,12 @@ larger than the 64 us unit of stored times. Each run is selected by
    * - ``sweep``
      - every lane, pair and group counted, the loss timer on every group,
        the elastic buffer near full, framing errors on every lane, a core
-       reset with counter events pending, a stale acknowledge after a fabric
-       reset
+       reset with counter events pending, twelve core resets a cycle apart
+       inside a burst of one-cell frames on both engines, a stale
+       acknowledge after a fabric reset
      - each counter, the loss time within its 64 us unit, no overflow, the
-       counters after the core reset, no stale acknowledge taken
+       counters after each core reset (zero, then exactly one after the next
+       cell), no stale acknowledge taken
 
 The figures below are from the bench step of ``signoff run
 signoff/brx_top.toml`` at commit bf9ad76, with the first nine runs.
@@ -1209,18 +1222,16 @@ were each reproduced in a copy of the RTL and are left with these reasons.
    * - Mutant
      - Why no bench run catches it
    * - ``csr_bridge``: request tag not toggled
-     - the core half sees a fabric reset within three core cycles and drops
-       its acknowledge, and the fabric half samples no acknowledge until
-       20 ns after its own release, so a stale acknowledge never reaches it
-       at these clock ratios; the tag is redundant protection
+     - the core half sees a fabric reset two core edges after it asserts,
+       through the synchronizer of ``fabric_released``, and drops its
+       acknowledge, and the fabric half raises no request until the core
+       half's running level has come back, so a stale acknowledge never
+       reaches it at these clock ratios; the tag is redundant protection
    * - ``reset_sync``: second stage of a lane's core reset not reset
      - only the assertion comes one edge late, while the top is already in
        reset and the lane is cleared anyway; nothing shows at the ports
    * - ``cell_parser``: assembly never full
      - the parser never stalls on the store for in-specification traffic
-   * - ``reg_file``: pending counts not reset
-     - reproduced by hand and caught by the sweep run's resets amid loss
-       events, but not in the drawn instance; open for a sharper test
    * - ``page_manager``: refill with one page left
      - adds a descriptor fetch whose page is never used and delays a
        returning page by less than the seven-cycle command spacing
@@ -1228,8 +1239,30 @@ were each reproduced in a copy of the RTL and are left with these reasons.
      - CLP travels on ``rd_clp``, but no output depends on it
    * - ``lane_rx``: pair bit on bytes other than the start of cell
      - the pair is read from the start-of-cell byte only
-   * - ``event_counter``: counter bits 19 and 22
-     - need more than half a million events of one kind
+   * - ``event_counter``: bit 19 of the increment stuck at 0
+     - needs more than half a million events of one kind
+
+Two survivors of that draw are caught by sharper tests, each seen to fail
+on a copy of the RTL with the mutation and to pass on the RTL. The mutant
+runs have not been repeated with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survived, and the test that catches it
+   * - ``reg_file``: pending count of group 0's ``GROUP_DELIVERED`` not
+       reset
+     - a count is pending for only a few cycles after its event, and no
+       core reset fell inside a delivery burst; the ``sweep`` run now resets
+       the core in 12 consecutive cycles of a burst of one-cell frames on
+       both engines and reads the delivered, frame and error counters, zero
+       after each reset and exact after the next cell
+   * - ``event_counter``: bit 22 of the clearing value inverted (pair 6's
+       ``PAIR_CELLS``)
+     - a clearing write sets the bit, so no count of events is needed, but
+       the ``ahb`` run cleared the pair counters of pairs 0 and 1 only; it
+       now clears and reads those of every pair
 
 Sign-off
 ~~~~~~~~

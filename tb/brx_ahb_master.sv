@@ -9,7 +9,7 @@ module brx_ahb_master (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic [31:0] hrdata,
   input  logic        hresp
 );
@@ -46,7 +46,7 @@ module brx_ahb_master (
         item.rdata = 0;
         return;
       end
-      if (!hreadyout) begin
+      if (!hready) begin
         if (hresp)
           error_first = 1;
         else if (error_first)
@@ -76,7 +76,7 @@ module brx_ahb_master (
       idle_phase();
       repeat (4) begin
         @(posedge clk);
-        if (!hreadyout || hresp)
+        if (!hready || hresp)
           fail($sformatf("ahb: response to an idle transfer (select %0d, htrans %0d) at %03x", item.select, item.kind, item.address));
       end
       return;
@@ -88,7 +88,7 @@ module brx_ahb_master (
         item.resp = RESP_ABORTED;
         return;
       end
-    end while (!hreadyout);
+    end while (!hready);
     @(negedge clk);
     if (item.next != null)
       address_phase(item.next);

@@ -13,13 +13,29 @@ module brx_tb;
   logic fabric_clk;
   logic lane_clk[LANES];
 
+  // a run can stretch one high phase to move the core edges against the
+  // fabric edges
+  real core_stretch_ns = 0.0;
+
   initial begin
+    real stretch;
     core_clk = 0;
     #1.3;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      stretch = core_stretch_ns;
+      core_stretch_ns = 0.0;
+      #(core_period / 2.0 + stretch);
+      core_clk = 0;
+    end
   end
 
   localparam real FABRIC_PERIOD = 20.0;
+
+  // fabric_rst_n is released this long after a fabric_clk rising edge, as
+  // HRESETn leaves a flop of the fabric clock
+  localparam real FABRIC_RELEASE_NS = 1.0;
 
   initial begin
     fabric_clk = 0;
@@ -89,7 +105,84 @@ module brx_tb;
   logic [23:0] scan_in = '0;
   logic [23:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // AHB-Lite bus
+
+  // With ahb_interconnect set, HREADY, HRDATA and HRESP come from the slave
+  // that the data phase selects: this slave, or a default slave when hsel
+  // was low. Otherwise the slave's hreadyout is looped into its hready.
+  bit ahb_interconnect = 0;
+
+  logic        bus_hready;
+  logic [31:0] bus_hrdata;
+  logic        bus_hresp;
+  logic        data_select;
+  logic [1:0]  default_state;
+  logic        default_hreadyout;
+  logic        default_hresp;
+
+  always @(posedge fabric_clk or negedge fabric_rst_n)
+    if (!fabric_rst_n)
+      data_select <= 0;
+    else if (bus_hready)
+      data_select <= ahb_hsel;
+
+  // default slave: OKAY to IDLE and BUSY, two-cycle ERROR to NONSEQ and SEQ
+  always @(posedge fabric_clk or negedge fabric_rst_n)
+    if (!fabric_rst_n)
+      default_state <= 0;
+    else if (default_state == 1)
+      default_state <= 2;
+    else if (bus_hready)
+      default_state <= (!ahb_hsel && ahb_htrans[1]) ? 2'd1 : 2'd0;
+    else
+      default_state <= 0;
+
+  assign default_hreadyout = default_state != 1;
+  assign default_hresp = default_state != 0;
+
+  assign bus_hready = !ahb_interconnect ? ahb_hreadyout : data_select ? ahb_hreadyout : default_hreadyout;
+  assign bus_hresp = !ahb_interconnect ? ahb_hresp : data_select ? ahb_hresp : default_hresp;
+  assign bus_hrdata = (!ahb_interconnect || data_select) ? ahb_hrdata : 32'h0;
+  assign ahb_hready = bus_hready;
+
+  // While the bus is in reset, hreadyout must stay high, with hresp OKAY and
+  // hrdata zero. The first reset that misses is reported, and the rest are
+  // counted. The first edge of the simulation is left out, because a
+  // simulation that starts in reset has no falling edge of fabric_rst_n and
+  // the reset first acts on that edge.
+  int reset_edges = 0;
+  int reset_low_edges = 0;
+  int reset_response_edges = 0;
+  int fabric_resets = 0;
+  int fabric_resets_low = 0;
+  bit fabric_started = 0;
+
+  always @(posedge fabric_clk) begin
+    if (ahb_interconnect && !fabric_rst_n && fabric_started) begin
+      reset_edges++;
+      if (ahb_hreadyout !== 1'b1)
+        reset_low_edges++;
+      if (ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0)
+        reset_response_edges++;
+    end
+    fabric_started = 1;
+  end
+
+  always @(posedge fabric_rst_n)
+    if (ahb_interconnect) begin
+      fabric_resets++;
+      if (reset_edges == 0)
+        fail("bench: fabric reset released with no fabric edge in it");
+      if (reset_low_edges != 0 || reset_response_edges != 0) begin
+        fabric_resets_low++;
+        if (fabric_resets_low == 1)
+          fail($sformatf("ahb: in the fabric reset released at %0.1f ns, of %0d fabric edges, hreadyout was not high on %0d and hresp or hrdata not zero on %0d",
+                         $realtime, reset_edges, reset_low_edges, reset_response_edges));
+      end
+      reset_edges = 0;
+      reset_low_edges = 0;
+      reset_response_edges = 0;
+    end
 
   brx_top dut (
     .core_clk       (core_clk),
@@ -174,7 +267,7 @@ module brx_tb;
 
   brx_ahb_master u_ahb (.clk(fabric_clk), .rst_n(fabric_rst_n), .hsel(ahb_hsel), .haddr(ahb_haddr),
     .htrans(ahb_htrans), .hwrite(ahb_hwrite), .hsize(ahb_hsize), .hwdata(ahb_hwdata),
-    .hreadyout(ahb_hreadyout), .hrdata(ahb_hrdata), .hresp(ahb_hresp));
+    .hready(bus_hready), .hrdata(bus_hrdata), .hresp(bus_hresp));
 
   // register access through the AHB master's request queue
 
@@ -324,7 +417,12 @@ module brx_tb;
     #200;
     @(negedge core_clk);
     core_rst_n = 1;
-    @(negedge fabric_clk);
+    if (ahb_interconnect) begin
+      @(posedge fabric_clk);
+      #(FABRIC_RELEASE_NS);
+    end else begin
+      @(negedge fabric_clk);
+    end
     fabric_rst_n = 1;
     for (int l = 0; l < LANES; l++) begin
       lane_negedge(l);
@@ -2164,7 +2262,9 @@ module brx_tb;
         reg_write(lane_reg(l, w), 32'h1);
         expect_reg(lane_reg(l, w), 0, $sformatf("lane %0d counter %0d after a clearing write", l, w));
       end
-      for (int p = 0; p < 2; p++)
+      // every pair, so that each counter's clear is seen, not only those
+      // with traffic
+      for (int p = 0; p < n_pairs; p++)
         for (int k = 1; k < 4; k++) begin
           reg_write(pair_reg(l, p, k), 32'h0);
           expect_reg(pair_reg(l, p, k), 0, $sformatf("lane %0d pair %0d counter %0d after a clearing write", l, p, k));
@@ -2184,6 +2284,271 @@ module brx_tb;
     end
     drain();
     check_all('h03);
+  endtask
+
+  // fabric resets on an AHB-Lite bus
+
+  // Makes the core edge before at_ns land exactly there. The stretch is set
+  // on a rising edge and taken by the next high phase, so at_ns must lie at
+  // least two core periods ahead.
+  task automatic place_core_edge(real at_ns);
+    real rise;
+    real offset;
+    int periods;
+    @(posedge core_clk);
+    rise = $realtime;
+    periods = int'($floor((at_ns - rise) / core_period));
+    offset = at_ns - rise - periods * core_period;
+    if (periods < 2)
+      fail($sformatf("bench: core edge at %0.3f ns asked for too late", at_ns));
+    core_stretch_ns = $floor(offset * 1000.0 + 0.5) / 1000.0;
+  endtask
+
+  // Asserts fabric_rst_n assert_ns after an edge, holds it over the given
+  // number of rising edges and releases it FABRIC_RELEASE_NS after the last.
+  // With core_miss_ns above zero the core edge before the release is placed
+  // that much ahead of it, so that the core half's first flop just misses it.
+  task automatic fabric_reset_release(int edges, real core_miss_ns = 0.0, real assert_ns = 7.3);
+    real start_ns;
+    real release_ns;
+    ahb_sync();
+    @(posedge fabric_clk);
+    start_ns = $realtime;
+    release_ns = start_ns + (edges + 2) * FABRIC_PERIOD + FABRIC_RELEASE_NS;
+    if (core_miss_ns > 0.0)
+      place_core_edge(release_ns - core_miss_ns);
+    while ($realtime + FABRIC_PERIOD / 2.0 < start_ns + 2 * FABRIC_PERIOD)
+      @(posedge fabric_clk);
+    #(assert_ns);
+    fabric_rst_n = 0;
+    while ($realtime + FABRIC_PERIOD / 2.0 < release_ns)
+      @(posedge fabric_clk);
+    #(FABRIC_RELEASE_NS);
+    fabric_rst_n = 1;
+    if (core_miss_ns > 0.0 && ($realtime - core_rise_ns < core_miss_ns - 0.001 || $realtime - core_rise_ns > core_miss_ns + 0.001))
+      fail($sformatf("bench: core edge %0.3f ns before the fabric release, %0.3f ns asked for", $realtime - core_rise_ns, core_miss_ns));
+  endtask
+
+  // one access whose address phase is on the given rising edge after the
+  // release, called at the release
+  task automatic access_on_edge(input int edge_after, input int address, input bit write, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output int resp);
+    fork
+      begin
+        repeat (edge_after - 1)
+          @(posedge fabric_clk);
+        ahb_transfer(address, write, 3'b010, wdata, rdata, resp);
+      end
+      begin
+        int count = 0;
+        do begin
+          @(posedge fabric_clk);
+          count++;
+        end while (!(ahb_hsel && ahb_htrans[1]) && count < 10);
+        if (count != edge_after)
+          fail($sformatf("bench: address phase of %03x on edge %0d after the release, %0d asked for", address, count, edge_after));
+      end
+    join
+  endtask
+
+  // a reset of four edges, or with shortest set one of exactly one period
+  task automatic access_after_release(input int edge_after, input int address, input bit write, input logic [31:0] wdata,
+                                      output logic [31:0] rdata, output int resp, input real core_miss_ns = 0.0,
+                                      input bit shortest = 0);
+    if (shortest)
+      fabric_reset_release(1, core_miss_ns, FABRIC_RELEASE_NS);
+    else
+      fabric_reset_release(4, core_miss_ns);
+    access_on_edge(edge_after, address, write, wdata, rdata, resp);
+  endtask
+
+  function automatic string access_text(int address, bit write, int edge_after, real core_miss_ns = 0.0,
+                                        bit shortest = 0);
+    string kind = "read";
+    string text;
+    if (write)
+      kind = "write";
+    text = $sformatf("%s of %03x on fabric edge %0d after the release", kind, address, edge_after);
+    if (shortest)
+      text = {text, " of a one-period reset"};
+    if (core_miss_ns > 0.0)
+      text = {text, $sformatf(" (core edge %0.1f ns before it)", core_miss_ns)};
+    return text;
+  endfunction
+
+  function automatic string resp_text(int resp);
+    if (resp == RESP_OKAY)
+      return "OKAY";
+    if (resp == RESP_ERROR)
+      return "ERROR";
+    return "no response";
+  endfunction
+
+  task automatic write_after_release(int edge_after, int address, logic [31:0] value, real core_miss_ns = 0.0,
+                                     bit shortest = 0);
+    logic [31:0] unused;
+    logic [31:0] readback;
+    int resp;
+    int read_resp;
+    string what = access_text(address, 1'b1, edge_after, core_miss_ns, shortest);
+    access_after_release(edge_after, address, 1'b1, value, unused, resp, core_miss_ns, shortest);
+    ahb_transfer(address, 1'b0, 3'b010, 32'h0, readback, read_resp);
+    $display("ahb_reset: %s answered %s, then reads %0d", what, resp_text(resp), readback);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s answered %s, expected OKAY", what, resp_text(resp)));
+    else if (read_resp != RESP_OKAY || readback != value)
+      fail($sformatf("%s answered OKAY, but the register then reads %0d (%s), %0d written", what, readback,
+                     resp_text(read_resp), value));
+    if (read_resp == RESP_OKAY)
+      model_write(address, readback);
+  endtask
+
+  task automatic read_after_release(int edge_after, int address, logic [31:0] expected, real core_miss_ns = 0.0,
+                                    bit shortest = 0);
+    logic [31:0] value;
+    int resp;
+    string what = access_text(address, 1'b0, edge_after, core_miss_ns, shortest);
+    access_after_release(edge_after, address, 1'b0, 32'h0, value, resp, core_miss_ns, shortest);
+    $display("ahb_reset: %s answered %s with %0d", what, resp_text(resp), value);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s answered %s, expected OKAY", what, resp_text(resp)));
+    else if (value != expected)
+      fail($sformatf("%s answered OKAY with %0d, expected %0d", what, value, expected));
+  endtask
+
+  // a write on the first edge, called at the release, and its read-back
+  task automatic write_on_edge_one(int address, logic [31:0] value, string what);
+    logic [31:0] unused;
+    logic [31:0] readback;
+    int resp;
+    int read_resp;
+    access_on_edge(1, address, 1'b1, value, unused, resp);
+    ahb_transfer(address, 1'b0, 3'b010, 32'h0, readback, read_resp);
+    $display("ahb_reset: %s answered %s, then reads %0d", what, resp_text(resp), readback);
+    if (resp != RESP_OKAY || read_resp != RESP_OKAY || readback != value)
+      fail($sformatf("%s answered %s, then reads %0d (%s), %0d written", what, resp_text(resp), readback,
+                     resp_text(read_resp), value));
+    if (read_resp == RESP_OKAY)
+      model_write(address, readback);
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] value;
+    logic [31:0] value1;
+    int resp;
+    int resp1;
+    real core_miss_ns[2] = '{0.2, FABRIC_RELEASE_NS + 0.2};
+    start_test(19.996, 20.004, 19.998, 20.002);
+    reg_write(REG_TIMEOUT, 1234);
+    reg_write(lane_reg(1, PAGE_LIMIT1), 77);
+    expect_reg(REG_TIMEOUT, 1234, "TIMEOUT before the fabric resets");
+    expect_reg(lane_reg(1, PAGE_LIMIT1), 77, "lane 1 PAGE_LIMIT1 before the fabric resets");
+    ahb_sync();
+
+    // a top and a lane register on each of the first three edges
+    for (int edge_after = 1; edge_after <= 3; edge_after++) begin
+      write_after_release(edge_after, REG_TIMEOUT, 32'(300 + edge_after));
+      read_after_release(edge_after, REG_TIMEOUT, timeout_us);
+      write_after_release(edge_after, lane_reg(edge_after, PAGE_LIMIT1), 32'(90 + edge_after));
+      read_after_release(edge_after, lane_reg(edge_after, PAGE_LIMIT1), page_limit[edge_after][1]);
+    end
+
+    // a write on the first edge and a read held behind it
+    fabric_reset_release(4);
+    ahb_pipelined(REG_TIMEOUT, 1'b1, 32'd456, REG_TIMEOUT, 1'b0, 32'h0, value, value1, resp, resp1);
+    $display("ahb_reset: write and read of TIMEOUT from fabric edge 1 after the release answered %s and %s with %0d",
+             resp_text(resp), resp_text(resp1), value1);
+    if (resp != RESP_OKAY || resp1 != RESP_OKAY || value1 != 456)
+      fail($sformatf("write and read of TIMEOUT from fabric edge 1 after the release answered %s and %s with %0d, expected 456",
+                     resp_text(resp), resp_text(resp1), value1));
+    model_write(REG_TIMEOUT, 456);
+
+    // A core edge 0.2 ns ahead of the release misses the pin, and one 1.2 ns
+    // ahead misses every fabric edge, for a core half that takes the release
+    // from a fabric flop. Either way the core half starts a core cycle late.
+    foreach (core_miss_ns[i]) begin
+      read_after_release(1, REG_TIMEOUT, timeout_us, core_miss_ns[i]);
+      write_after_release(1, REG_TIMEOUT, 32'(780 + i), core_miss_ns[i]);
+      read_after_release(1, lane_reg(2, PAGE_LIMIT1), page_limit[2][1], core_miss_ns[i]);
+    end
+
+    // the shortest reset, one fabric period with one edge in it
+    for (int i = 0; i < 3; i++) begin
+      real miss = (i == 0) ? 0.0 : core_miss_ns[i - 1];
+      write_after_release(1, REG_TIMEOUT, 32'(790 + i), miss, 1'b1);
+      read_after_release(1, REG_TIMEOUT, timeout_us, miss, 1'b1);
+      write_after_release(1, lane_reg(3, PAGE_LIMIT1), 32'(100 + i), miss, 1'b1);
+    end
+
+    // fabric resets in the data phase of a lane read, then a read and a
+    // lane write on the first edge after the release
+    for (int edges = 1; edges <= 4; edges += 3) begin
+      ahb_sync();
+      fork
+        ahb_transfer(lane_reg(3, PAGE_LIMIT1), 1'b0, 3'b010, 32'h0, value, resp);
+        begin
+          wait_address_phase();
+          repeat (2)
+            @(posedge fabric_clk);
+          #(FABRIC_RELEASE_NS);
+          fabric_rst_n = 0;
+          repeat (edges)
+            @(posedge fabric_clk);
+          #(FABRIC_RELEASE_NS);
+          fabric_rst_n = 1;
+        end
+      join
+      access_on_edge(1, REG_TIMEOUT, 1'b0, 32'h0, value, resp);
+      $display("ahb_reset: read of TIMEOUT on fabric edge 1 after a reset of %0d edges that cut a lane read answered %s with %0d",
+               edges, resp_text(resp), value);
+      if (resp != RESP_OKAY || value != timeout_us)
+        fail($sformatf("read of TIMEOUT on fabric edge 1 after a reset of %0d edges that cut a lane read answered %s with %0d, expected %0d",
+                       edges, resp_text(resp), value, timeout_us));
+      ahb_sync();
+      fork
+        ahb_transfer(lane_reg(3, PAGE_LIMIT1), 1'b0, 3'b010, 32'h0, value, resp);
+        begin
+          wait_address_phase();
+          repeat (2)
+            @(posedge fabric_clk);
+          #(FABRIC_RELEASE_NS);
+          fabric_rst_n = 0;
+          repeat (edges)
+            @(posedge fabric_clk);
+          #(FABRIC_RELEASE_NS);
+          fabric_rst_n = 1;
+        end
+      join
+      write_on_edge_one(lane_reg(2, PAGE_LIMIT0), 32'(60 + edges),
+                        $sformatf("lane write on fabric edge 1 after a reset of %0d edges that cut a lane read", edges));
+    end
+
+    // core domain held in reset: ERROR, and no write done
+    ahb_sync();
+    @(posedge fabric_clk);
+    #3;
+    core_rst_n = 0;
+    for (int k = 0; k < 2; k++) begin
+      string what = access_text(REG_TIMEOUT, k[0], 1);
+      access_after_release(1, REG_TIMEOUT, k[0], 32'd555, value, resp);
+      $display("ahb_reset: %s during a core reset answered %s", what, resp_text(resp));
+      if (resp != RESP_ERROR)
+        fail($sformatf("%s during a core reset answered %s, expected ERROR", what, resp_text(resp)));
+    end
+    @(posedge fabric_clk);
+    #3;
+    core_rst_n = 1;
+    register_model_reset();
+    wait_us(1.0);
+    expect_reg(REG_TIMEOUT, 1100, "TIMEOUT after the core reset");
+    expect_reg(lane_reg(2, PAGE_LIMIT1), 128, "lane 2 PAGE_LIMIT1 after the core reset");
+    expect_reg(REG_ID, 32'h4252_5801, "ID after the fabric resets");
+    ahb_sync();
+    $display("ahb_reset: %0d of the %0d fabric resets missed hreadyout high, hresp OKAY or hrdata zero", fabric_resets_low,
+             fabric_resets);
+    if (fabric_resets_low > 1)
+      fail($sformatf("ahb: %0d of the %0d fabric resets missed hreadyout high, hresp OKAY or hrdata zero", fabric_resets_low,
+                     fabric_resets));
   endtask
 
   // long backlogs from one lane, shared by groups of both engines
@@ -3353,6 +3718,68 @@ module brx_tb;
     ahb_sync();
   endtask
 
+  // Core reset amid deliveries of one-cell frames, group 0 from lanes 0 and
+  // 1 and group 1 from lanes 2 and 3, so that the delivered, frame and error
+  // counts of both banks have events pending. Each trial moves the reset one
+  // core cycle later against the burst, over more than one cell time,
+  // because a count is pending for only a few cycles after its event.
+  localparam int BURST_TRIALS = 12;
+
+  task automatic sweep_burst_reset(int trial);
+    brx_cell cells[2][$];
+    int sid;
+    real start;
+    for (int l = 0; l < LANES; l++)
+      reg_write(pair_reg(l, 1, 0), 32'(1 | ((l / 2) << 4)));
+    reg_write(REG_GROUP_ENABLE, 3);
+    ahb_sync();
+
+    // one cell to set E(g), then a backlog behind a held head
+    for (int m = 0; m < 2; m++) begin
+      sid = $urandom_range(4095);
+      for (int i = 0; i < 8; i++)
+        cells[m].push_back(loose_cell((sid + i) % 4096, 32 + m, 1));
+      place(cells[m][0], 2 * m, 1, $realtime);
+    end
+    for (int m = 0; m < 2; m++)
+      wait_sent(cells[m][0]);
+    wait_us(0.5);
+    for (int m = 0; m < 2; m++)
+      for (int i = 2; i < 8; i++)
+        place(cells[m][i], 2 * m + i % 2, 1, $realtime);
+    for (int m = 0; m < 2; m++)
+      for (int i = 2; i < 8; i++)
+        wait_sent(cells[m][i]);
+    wait_us(1.0);
+    for (int m = 0; m < 2; m++)
+      expect_reg(group_reg(m, GROUP_DELIVERED), 1,
+                 $sformatf("burst reset %0d: group %0d GROUP_DELIVERED, one cell since the last core reset", trial, m));
+    ahb_sync();
+
+    // release both heads and reset inside the burst
+    for (int m = 0; m < 2; m++)
+      place(cells[m][1], 2 * m, 1, $realtime);
+    start = $realtime;
+    do
+      @(posedge core_clk);
+    while (!frame_tvalid[0] && $realtime - start < 3000.0);
+    if (!frame_tvalid[0])
+      fail($sformatf("burst reset %0d: no burst on stream 0", trial));
+    repeat (12 + trial)
+      @(posedge core_clk);
+    #2;
+    core_rst_n = 0;
+    #45;
+    core_rst_n = 1;
+    wait_us(1.0);
+    for (int m = 0; m < 2; m++) begin
+      expect_reg(group_reg(m, GROUP_DELIVERED), 0, $sformatf("burst reset %0d: group %0d GROUP_DELIVERED", trial, m));
+      for (int k = ENGINE_FRAMES; k <= ENGINE_OAM_CELLS; k++)
+        expect_reg(engine_reg(m, k), 0, $sformatf("burst reset %0d: engine %0d register %0d", trial, m, k));
+    end
+    ahb_sync();
+  endtask
+
   function automatic void sweep_check_distinct();
     for (int g = 0; g < GROUPS; g++) begin
       int values[6];
@@ -3448,6 +3875,8 @@ module brx_tb;
     wait_us(1.0);
     for (int trial = 0; trial < 4; trial++)
       sweep_core_reset(trial);
+    for (int trial = 0; trial < BURST_TRIALS; trial++)
+      sweep_burst_reset(trial);
     for (int g = 0; g < GROUPS; g++)
       for (int k = 1; k < 7; k++)
         expect_reg(group_reg(g, k), 0, $sformatf("group %0d register %0d after the last core reset", g, k));
@@ -3479,6 +3908,10 @@ module brx_tb;
       "backpressure": test_backpressure();
       "disable": test_disable();
       "ahb": test_ahb();
+      "ahb_reset": begin
+        ahb_interconnect = 1;
+        test_ahb_reset();
+      end
       "backlog": test_backlog();
       "collisions": test_collisions();
       "sweep": test_sweep();
