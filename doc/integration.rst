@@ -192,12 +192,16 @@ Note that the obstruction stops short of the west and east edges (see
 Outline), while the GDS has the ends of the supply straps and the ring in
 those slivers. The chip must treat the whole outline as blocked.
 
-The block needs no halo from the chip, because its rows stop at its core
-(see Outline). Inside the block these keep-outs are built into the layout:
+The block needs no halo from the chip, because none of its rows reaches the
+die edge. They stop at the core (see Outline), except for one row under each
+partition, two rows (7.56 um) below the core's south edge and as wide as the
+partition, which holds the buffers of that partition's lane inputs. Inside
+the block these keep-outs are built into the layout:
 
 - a halo of 40 um with no rows around each partition and each window SRAM
   of the top, so the channels between the partitions and the band under the
-  strip carry wires only;
+  strip carry wires only, and the row of lane input buffers is the only row
+  in a partition's halo;
 - a halo of 40 um around each of the four SRAMs of a partition;
 - a placement blockage in each partition over bank 1 and its halo, from the
   top of bank 1 to the partition's north core edge.
@@ -231,7 +235,9 @@ pins are its TopMetal2 shapes, each a pin along its whole length, and they
 run from west to east across the die. The top's TopMetal1 straps run from
 south to north under them and join them at every crossing. The top's
 TopMetal2 straps also join each partition's TopMetal1 supply pins where
-they cross them.
+they cross them. The top's ring lies 4.5 um outside the core on the west,
+north and east, and 8.28 um outside it on the south, so that its south sides
+pass below the row of lane input buffers (see Keep-outs and routing layers).
 
 .. list-table:: Supply pins on TopMetal2, full sign-off run of 50283bc
    :header-rows: 1
@@ -266,6 +272,10 @@ they cross them.
      -
      - 13.18 to 18.18 and 2,367.00 to 2,372.00
      - 10.66 to 4,732.70
+
+The south sides of the ring in this table are from that run, in which the
+ring lay 4.5 um outside the core on every side. With the 8.28 um offset both
+south sides lie 3.78 um lower.
 
 TopMetal2 is the kit's top metal and the block covers it, so the chip
 connects to the straps only at their west and east ends, with TopMetal2
@@ -752,6 +762,11 @@ Every miss of the sign-off stands in its pending list with its figure.
      - flat timing, setup, slow, ``func``
      - -0.287 ns, 7 endpoints
      - 0 ns
+
+The antenna misses on the lane inputs are from that run, in which the
+lane input buffers had been legalized into the strip, far from their pins.
+The row of lane input buffers under each partition was added for them and
+has not had a sign-off run yet.
 
 The output-hold and port-skew misses in ``shift`` come from the one test
 clock reaching the fabric registers through the fabric tree and the core

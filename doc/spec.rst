@@ -889,6 +889,50 @@ Top strip
    3's read bus to engine 0, is about 2.3 mm, which the top's 4.0 ns share
    covers with repeaters (plan's estimate).
 
+Lane port row
+   Sign-off wants a buffer at every switching port. The partitions fill the
+   top's rows down to the core's south edge, so a lane input's buffer placed
+   at its pin would be legalized into the strip, and its net would run up to
+   the strip and back down to the partition's pin beside it. In the sign-off
+   run of 50283bc, which had no row for them, these nets were about 3.3 mm
+   long, and three of them failed the antenna check.
+
+   The top therefore has one row under each partition, as wide as the
+   partition and two rows (7.56 um) below the core's south edge, with an
+   inclusive region of the same size named after the partition
+   (``u_lane0_ports``). The row is made after the halo cut, which would
+   otherwise remove it, and it is kept one row clear of the partition,
+   because a followpin at the partition's edge cannot reach a strap. After
+   ``buffer_ports`` the placement script moves the buffer of every lane
+   input other than the clock into the row under the partition that it
+   drives, above its pin, and adds it to that row's region. The floorplan
+   check fails unless each partition has its row under it and every cell on
+   a lane input's net lies under a partition.
+
+Repair on the routed wires
+   The partition is repaired on its extracted wires in two ECO stages after
+   detailed routing. The first (``5_3_eco``) extracts the routed wires at
+   each corner's sign-off RC, repairs slew, capacitance, setup and hold, and
+   routes the partition again from a fresh global route. The reroute moves
+   wires, so the second stage (``5_4_eco``) extracts them again and repairs
+   slew and capacitance on them. It runs in a session of its own, because
+   the resizer refuses extracted parasitics in a session that has routed
+   (EST-0104). If this repair adds, resizes or moves any cell, every signal
+   wire is removed and the partition is routed once more in the same way.
+   The wires of that last route are extracted and reported, and not
+   repaired again.
+
+   Both stages repair to 40% under the slew and capacitance limits, as
+   global routing does, because each reroute moved the bank registers'
+   output nets by a third or more. In the sign-off run of 50283bc a net that
+   the ECO had left under 240 fF, 20% under the 300 fF limit, came out at
+   321 fF, and one more reroute in a trial took another to 400 fF. A net
+   left at 180 fF can rise by two thirds before it reaches the limit.
+
+   The top is not repaired on its routed wires, because each round routes
+   the whole level again, which takes the top over an hour. Its ECO stages
+   pass the routed database through.
+
 Clock trees
 -----------
 
@@ -957,21 +1001,23 @@ that insertion.
 
 A clock gate is placed among its registers. The tree builder reaches every
 gate early, on the branch it builds for macros, and that lead would come off
-the gate's enable path. The flow delays each gate whose registers all arrive
-early with delay cells ahead of its clock pin, until its earliest register
-lies within 0.3 ns of the clock's 98th percentile. Free registers that
-arrive early get a buffer on their leaf net. A gate is thus clocked as a
-leaf beside the registers that launch its enable.
+the gate's enable path. The flow delays each gate with buffers ahead of its
+clock pin as long as its latest register stays before the mean arrival of
+its clock's registers, so the padding that its leaves would get goes ahead
+of the gate and the mean does not move. Free registers that arrive more than
+0.3 ns before the clock's 98th percentile get a buffer on their leaf net.
 
 In ``shift`` the fabric tree keeps its own insertion, so the delay ahead of
 its first buffer is sized from the core tree as built: delay cells at the
 fabric clock's root bring the fabric registers' mean within 1.7 ns of the
 core registers' mean on the estimate, which reads the core tree about 0.4 ns
 later than the routed extraction, and stop before the latest fabric register
-passes 2.6 ns. The lane tree is brought within 1.0 ns of the partition's
-core tree in the same way, its latest register at most 2.1 ns. A scan chain
-end that still leaves ahead of M is padded by the shift-hold stage, with a
-0.4 ns margin at the top.
+passes 2.3 ns, since the repair after this step and the routed extraction
+add about 0.26 ns. The lane tree is brought within 1.0 ns of the
+partition's core tree in the same way, its latest register at most 2.1 ns.
+A scan chain end that still leaves ahead of M gets delay cells ahead of its
+scan output in the shift-hold stage, until its hold slack is 0.45 ns at the
+top.
 
 Lane
    Each lane clock enters on the south edge under its partition and reaches
@@ -998,6 +1044,14 @@ TopMetal1 and TopMetal2 and joins each partition where its TopMetal2 straps
 cross the partition's TopMetal1 pins. The top's supply pins are its
 TopMetal2 straps. Signals stay on Metal1 to Metal5 at both levels.
 
+The top's core ring has 5.0 um sides, 2.0 um apart, on TopMetal1 to the west
+and east and on TopMetal2 to the south and north. It lies 4.5 um outside the
+core on the west, north and east. On the south it lies 8.28 um outside, two
+row heights (7.56 um) for the lane port row (see Floorplan) and 0.72 um of
+clearance, so that the row clears the ring. The top's followpins and straps
+run out to the ring, and the TopMetal1 straps join the lane port row's
+followpins where they cross the row.
+
 The static drop limit of 3% of the supply is shared, because the drops of the
 two levels add: 1.5% inside a partition, from its TopMetal1 pins to its
 cells, and 1.5% in the top, from the top's pins to the partitions' pins and
@@ -1019,6 +1073,29 @@ its test enable, so the gates are open while shifting. Each ``reset_sync`` is
 bypassed while ``scan_mode`` is high, so the tester drives each reset from
 its pin. The core chains of a level are balanced. Chain lengths come from the
 scan insertion run.
+
+At the top, ``scan_mode`` and ``scan_en`` each have a buffer at their port
+and a branch to every partition pin, driven by a ``sg13g2_buf_8`` placed
+beside that pin. Case analysis holds both ports constant in each mode, so
+repair never judged their nets, and the sign-off run of 50283bc found eight
+pins of the ``scan_mode`` net over the slew limit at the slow corner.
+Every slew and capacitance repair therefore runs with the case analysis
+taken off ``scan_mode``, and all of them but the one in ``5_4_eco`` with it
+taken off ``scan_en`` as well.
+
+Shift paths get their hold repair in the shift-hold stage, after the clock
+tree, with the shift constraints. It repairs every path to the flow's hold
+margin of 0.1 ns, because a 0.4 ns margin on every shift path took a trial
+to 7,922 hold buffers and the resizer's buffer limit (RSZ-0060). The scan
+outputs need more, since sign-off counts a chain end's output hold from the
+mean clock arrival at every corner. In the sign-off run of 50283bc
+``scan_out[0]`` read -0.234 ns at the fast corner, where the flow's estimate
+had it met with 0.1 ns to spare. Each scan output whose hold slack on the
+estimate is under ``SHIFT_OUTPUT_MARGIN`` therefore gets delay cells
+(``sg13g2_dlygate4sd1_1``) ahead of its port, one at a time at the pin and
+at most six, until its slack reaches the margin. The margin is 0.45 ns at
+the top, which covers the 0.334 ns by which the estimate was optimistic,
+and 0.1 ns in a partition.
 
 Verification
 ------------

@@ -281,8 +281,8 @@ if {!$partition} {
     [format "%d partitions in a row, channels at most %.2f um" [llength $blocks] $widest]
 }
 
-# the lane ports' buffers in a row of their own under each partition, clear of the partition and
-# above the core ring, and no lane net through the strip
+# the lane ports' buffers in a row of their own under each partition, below the partition's edge
+# and inside the die, and no lane net through the strip
 if {!$partition} {
   set band_ok [llength $blocks]
   foreach inst $blocks {
@@ -350,7 +350,8 @@ if {!$partition && $final} {
       incr below
     }
   }
-  # The margin is rounded up to whole rows, so a channel's width bounds it: nothing fits in between.
+  # The margin is rounded up to whole rows, so a channel's width bounds it: only the row of lane
+  # port buffers fits in between.
   check [expr {[llength $blocks] > 0 && [llength $bottoms] == 1 && $south >= 0 && $south <= [setting PARTITION_CHANNEL] && $below == 0}] \
     [format "partitions share one row %.2f um from the south edge (at most %s um), %d of the top's SRAMs beside or below them" \
       $south [setting PARTITION_CHANNEL] $below]
