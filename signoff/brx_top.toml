@@ -37,6 +37,13 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The fabric reset is the AHB-Lite bus's HRESETn, released by the chip on a fabric_clk edge, so it
+# has the AHB inputs' budget.
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
 # chains in func, and functional ports in shift
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
