@@ -8,9 +8,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # The ECO's reroute moves wires, so slew and capacitance are reported once more on the wires it
 # gave, in a session of their own, at sign-off's RC. Nothing is repaired here: a repair needs one
-# more route, and a full reroute in this session left out the router's 30,000 minimum-area
-# patches (245 left in the DEF against 30,277 after the ECO), which failed sign-off's DRC on
-# 15,345 Metal2 shapes.
+# more route. The database is written before the extraction, which drops the router's
+# minimum-area patches: a database written after it kept 245 of 30,277 and failed sign-off's DRC
+# on 15,345 Metal2 shapes.
+write_db [file join $::env(RESULTS) 5_4_eco.odb]
 if {$::env(ECO_REPAIR)} {
   foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -23,5 +24,3 @@ if {$::env(ECO_REPAIR)} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
-
-write_db [file join $::env(RESULTS) 5_4_eco.odb]
