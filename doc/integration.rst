@@ -6,12 +6,11 @@ placements of the hard partition ``brx_lane``. The chip instantiates
 ``brx_top`` once, unrotated (R0), with its north edge toward the packet
 buffer and its south edge toward the transceiver pads.
 
-The design is not signed off (see What is not signed off). The views and
-figures in these notes come from the full sign-off run of commit 50283bc,
-recorded in the run record Full sign-off run with the corners' wire
-capacitance. Each figure stands in one table whose title names that run, and
-the tables will be replaced after the next full run. Limits and constraints
-are not run figures and carry no run.
+The design is not signed off (see What is not signed off). The figures in
+these notes come from the closure run (release 1.0), a full rebuild of
+commit 1c120c1 whose flow inputs are those of e8e5314. Each figure stands in
+one table whose title names that run. Limits and constraints are not run
+figures and carry no run.
 
 Views
 -----
@@ -62,7 +61,7 @@ The origin of the GDS, the LEF (``FOREIGN brx_top 0 0``) and the DEF is the
 south-west corner of the die. All coordinates below are in micrometres in
 that frame. The outline is fixed.
 
-.. list-table:: Outline, full sign-off run of 50283bc
+.. list-table:: Outline, the closure run (release 1.0)
    :header-rows: 1
 
    * - Item
@@ -93,6 +92,10 @@ that frame. The outline is fixed.
      - 3,576.96, 22.68
      - 4,722.72, 1,640.52
      - 1,145.76 x 1,617.84
+   * - lane port row under each partition
+     - partition's west edge, 15.12
+     - partition's east edge, 18.90
+     - 1,145.76 x 3.78
    * - top strip (the top's own logic)
      - 20.16, 1,680.52
      - 4,723.20, 2,362.50
@@ -106,7 +109,7 @@ that frame. The outline is fixed.
      - 2,828.14, 2,138.14
      - 336.46 x 236.80
    * - LEF obstruction, Metal1 to TopMetal2
-     - 0.335, 0.00
+     - 3.66, 0.00
      - 4,739.70, 2,385.18
      -
    * - channels between the partitions
@@ -125,7 +128,7 @@ Every signal pin is a 0.20 x 0.72 um rectangle on Metal4 at the die edge,
 reached from outside the outline. No pin is on the west or east edge. The
 spans give the x coordinate of the first and last pin centre of each group.
 
-.. list-table:: Signal pins, full sign-off run of 50283bc
+.. list-table:: Signal pins, the closure run (release 1.0)
    :header-rows: 1
 
    * - Ports
@@ -142,7 +145,8 @@ spans give the x coordinate of the first and last pin centre of each group.
      - 82
      - north
      - Metal4
-     - 2,059.68 to 2,136.48, and ``frame0_tid[0]`` at 726.24
+     - 953.76 to 1,724.64, ``frame0_tuser[1:0]`` at 2,135.52 and
+       2,136.48, and ``frame0_tid[0]`` at 726.24
    * - ``core_clk``, ``core_rst_n``
      - 2
      - north
@@ -152,7 +156,7 @@ spans give the x coordinate of the first and last pin centre of each group.
      - 82
      - north
      - Metal4
-     - 2,606.88 to 2,684.64
+     - 2,606.88 to 2,796.00
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 50
      - north
@@ -180,28 +184,30 @@ spans give the x coordinate of the first and last pin centre of each group.
      - 3,940.32 to 4,055.52
 
 ``frame0_tid[0]`` is the stream's constant group bit (0), driven by a tie
-cell, and was placed at the west end of the stream's region. Each lane
-bus lies under the lane pins of its own partition.
+cell, and is placed at the west end of the stream's region. Each lane bus
+lies under the lane pins of its own partition.
 
 Keep-outs and routing layers
 ----------------------------
 
 The LEF obstructs Metal1 to TopMetal2 over the outline apart from the pins,
 so the chip routes nothing over the block and places nothing inside it.
-Note that the obstruction stops short of the west and east edges (see
-Outline), while the GDS has the ends of the supply straps and the ring in
-those slivers. The chip must treat the whole outline as blocked.
+Note that the obstruction stops 3.66 um short of the west and east edges
+(see Outline), where the TopMetal2 straps end. The chip must treat the whole
+outline as blocked.
 
 The block needs no halo from the chip, because none of its rows reaches the
-die edge. They stop at the core (see Outline), except for one row under each
-partition, two rows (7.56 um) below the core's south edge and as wide as the
-partition, which holds the buffers of that partition's lane inputs. Inside
-the block these keep-outs are built into the layout:
+die edge. They stop at the core (see Outline), except for the lane port row
+under each partition. That row is as wide as the partition, its lower edge
+lies two row heights (7.56 um) below the core's south edge, and it holds the
+buffers of that partition's lane inputs, so each lane input net runs from
+its pin to a buffer in the row below its own partition. Inside the block
+these keep-outs are built into the layout:
 
 - a halo of 40 um with no rows around each partition and each window SRAM
   of the top, so the channels between the partitions and the band under the
-  strip carry wires only, and the row of lane input buffers is the only row
-  in a partition's halo;
+  strip carry wires only, and the lane port rows are the only rows in the
+  partitions' halos;
 - a halo of 40 um around each of the four SRAMs of a partition;
 - a placement blockage in each partition over bank 1 and its halo, from the
   top of bank 1 to the partition's north core edge.
@@ -237,9 +243,9 @@ south to north under them and join them at every crossing. The top's
 TopMetal2 straps also join each partition's TopMetal1 supply pins where
 they cross them. The top's ring lies 4.5 um outside the core on the west,
 north and east, and 8.28 um outside it on the south, so that its south sides
-pass below the row of lane input buffers (see Keep-outs and routing layers).
+pass below the lane port rows (see Keep-outs and routing layers).
 
-.. list-table:: Supply pins on TopMetal2, full sign-off run of 50283bc
+.. list-table:: Supply pins on TopMetal2, the closure run (release 1.0)
    :header-rows: 1
 
    * - Shapes
@@ -264,18 +270,14 @@ pass below the row of lane input buffers (see Keep-outs and routing layers).
      - VDD
      - 5.0 um
      -
-     - 6.18 to 11.18 and 2,374.00 to 2,379.00
+     - 2.40 to 7.40 and 2,374.00 to 2,379.00
      - 3.66 to 4,739.70
    * - ring, south and north sides
      - VSS
      - 5.0 um
      -
-     - 13.18 to 18.18 and 2,367.00 to 2,372.00
+     - 9.40 to 14.40 and 2,367.00 to 2,372.00
      - 10.66 to 4,732.70
-
-The south sides of the ring in this table are from that run, in which the
-ring lay 4.5 um outside the core on every side. With the 8.28 um offset both
-south sides lie 3.78 um lower.
 
 TopMetal2 is the kit's top metal and the block covers it, so the chip
 connects to the straps only at their west and east ends, with TopMetal2
@@ -301,7 +303,7 @@ with every input toggling on 10% of its clock's cycles. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 
-.. list-table:: Static IR drop at 1.20 V, full sign-off run of 50283bc
+.. list-table:: Static IR drop at 1.20 V, the closure run (release 1.0)
    :header-rows: 1
 
    * - Rail and analysis
@@ -311,29 +313,34 @@ comparison only.
      - Block share
      - Left to the chip
    * - VDD, IR-drop check
-     - 349.5 mW (180.8 mW in the top's cells, 42.2 mW in each partition)
-     - 0.405% (4.86 mV)
-     - 1.121% (13.45 mV)
-     - 1.526% (18.31 mV)
-     - 1.474% (17.69 mV)
+     - 337.2 mW (169.2 mW in the top's cells, 42.0 mW in each partition)
+     - 0.404% (4.85 mV)
+     - 1.849% (22.19 mV)
+     - 2.253% (27.04 mV)
+     - 0.747% (8.96 mV)
    * - VSS, IR-drop check
      - as for VDD
-     - 0.245% (2.95 mV)
-     - 1.272% (15.26 mV)
-     - 1.517% (18.21 mV)
-     - 1.483% (17.79 mV)
+     - 0.248% (2.98 mV)
+     - 2.046% (24.55 mV)
+     - 2.294% (27.53 mV)
+     - 0.706% (8.47 mV)
    * - VDD, sign-off
-     - 62.23 mW (8.58 mW in each partition)
-     - 0.06% (0.68 mV)
-     - 0.14% (1.62 mV)
+     - pending the top's sign-off (8.40 mW in each partition)
+     - 0.05% (0.60 mV)
+     - pending
      -
      -
    * - VSS, sign-off
      - as for VDD
-     - 0.10% (1.22 mV)
-     - 0.11% (1.37 mV)
+     - 0.06% (0.77 mV)
+     - pending
      -
      -
+
+The top's drop is over its 1.5% share on both rails, with the worst
+terminals in the strip just west of the window SRAMs. The sum with the
+partition stays within 3%, and the chip gets the remainder in the last
+column (see What is not signed off).
 
 The share left to the chip covers the chip's drop from its supply to the
 ends of the block's straps and also the drop along the straps themselves.
@@ -343,7 +350,7 @@ block's figures. The table below estimates it from the layout's sizes, with
 TopMetal2 at 0.0145 ohm per square, for straps fed only at both ends under
 an even load. No analysis with the supply at the strap ends has been run.
 
-.. list-table:: Drop along end-fed straps, estimate, full sign-off run of 50283bc
+.. list-table:: Drop along end-fed straps, estimate, the closure run (release 1.0)
    :header-rows: 1
 
    * - Item
@@ -353,9 +360,9 @@ an even load. No analysis with the supply at the strap ends has been run.
    * - the 30 straps and two ring sides of VDD in parallel, end to end
      - 0.9 ohm
    * - drop at the middle of the die at the IR-drop check's power
-     - 33 mV (2.7%)
+     - 32 mV (2.6%)
    * - drop at the middle of the die at the workload's power
-     - 6 mV (0.5%)
+     - pending the top's sign-off
 
 Clocks
 ------
@@ -387,13 +394,18 @@ Clocks
 Insertion
 ~~~~~~~~~
 
+The trees are built to the clock budget under Clock trees in the
+specification. It keeps the core tree's late edge and window well inside
+the limits, and the fabric and lane trees close to the core tree, so that
+the port skew in ``shift`` holds.
+
 The table gives the clock latency from each clock pin of ``brx_top`` to
 every flop and SRAM clock pin, partitions included, with the SDC's driving
-cell (``sg13g2_buf_4``) and the 5% derates. The last column is the mean
-arrival over the top's own registers of that clock, which is where the
-port budgets count from.
+cell (``sg13g2_buf_4``) and the 5% derates, from the block's own flat clock
+check. The last column is the sign-off's mean arrival over the top's port
+registers of that clock, which is where the port budgets count from.
 
-.. list-table:: Clock insertion, full sign-off run of 50283bc
+.. list-table:: Clock insertion, the closure run (release 1.0)
    :header-rows: 1
 
    * - Clock
@@ -404,58 +416,58 @@ port budgets count from.
      - Mean at the port registers (ns)
    * - ``core_clk``
      - slow
-     - 23,807
-     - 4.027
-     - 5.261
-     - 4.486
+     - 23,805
+     - 2.854
+     - 3.792
+     - 3.190
    * - ``core_clk``
      - fast
-     - 23,807
-     - 1.712
-     - 2.266
-     - 1.913
+     - 23,805
+     - 1.197
+     - 1.630
+     - 1.357
    * - ``fabric_clk``
      - slow
-     - 140
-     - 0.827
-     - 1.131
-     - 0.930
+     - 141
+     - 1.601
+     - 2.045
+     - 1.725
    * - ``fabric_clk``
      - fast
-     - 140
-     - 0.358
-     - 0.488
-     - 0.400
+     - 141
+     - 0.662
+     - 0.838
+     - 0.714
    * - ``lane0_clk``
      - slow / fast
      - 85
-     - 1.973 / 0.753
-     - 2.422 / 0.945
+     - 1.580 / 0.665
+     - 2.101 / 0.885
      -
    * - ``lane1_clk``
      - slow / fast
      - 85
-     - 2.107 / 0.765
-     - 2.569 / 0.959
+     - 1.580 / 0.665
+     - 2.101 / 0.885
      -
    * - ``lane2_clk``
      - slow / fast
      - 85
-     - 2.104 / 0.765
-     - 2.567 / 0.959
+     - 1.584 / 0.666
+     - 2.105 / 0.886
      -
    * - ``lane3_clk``
      - slow / fast
      - 85
-     - 2.082 / 0.763
-     - 2.542 / 0.957
+     - 1.581 / 0.665
+     - 2.102 / 0.885
      -
    * - test clock, on all six ports (``shift``)
      - slow / fast
      -
      -
      -
-     - 4.450 / 1.897
+     - 3.175 / 1.351
 
 The chip balances its trees against the last column. The packet buffer's
 stream registers must be clocked at the block's ``core_clk`` pin plus the
@@ -616,7 +628,7 @@ Full scan covers every flop of both levels in 24 chains on the block's
 ``scan_in`` and ``scan_out`` ports. Each chain is clocked by one clock port,
 and no chain inverts its data.
 
-.. list-table:: Scan chains, full sign-off run of 50283bc
+.. list-table:: Scan chains, the closure run (release 1.0)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -631,22 +643,22 @@ and no chain inverts its data.
      - ``u_lane0`` to ``u_lane3``, chains 1 to 3
      - ``core_clk``
      - 852 each
-   * - 16
-     - top, core chain
+   * - 16, 18, 20
+     - top, core chains
      - ``core_clk``
-     - 1,937
-   * - 17 to 22
+     - 1,937 each
+   * - 17, 19, 21, 22
      - top, core chains
      - ``core_clk``
      - 1,938 each
    * - 23
      - top, fabric chain
      - ``fabric_clk``
-     - 140
+     - 141
    * - all
      -
      -
-     - 24,265 in all, so a load takes 1,938 shift cycles (96.9 us at
+     - 24,264 in all, so a load takes 1,938 shift cycles (96.9 us at
        20 MHz)
 
 The shift timing is that of the shift-mode budgets above, with a 50 ns
@@ -696,9 +708,12 @@ corner, and are estimates.
 What is not signed off
 ----------------------
 
-Every miss of the sign-off stands in its pending list with its figure.
+Every miss of the sign-off stands in its pending list with its figure. The
+top's sign-off of this run had not finished when these notes were written,
+so its verdict is pending. Its figures below come from the pre-run of its
+slack, clocks, electrical and antenna checks on the same build.
 
-.. list-table:: Verdicts, full sign-off run of 50283bc
+.. list-table:: Verdicts, the closure run (release 1.0)
    :header-rows: 1
 
    * - Level
@@ -708,13 +723,17 @@ Every miss of the sign-off stands in its pending list with its figure.
      - ``SIGNOFF OPEN``, 27 passed
      - electrical
    * - ``brx_top``
-     - ``SIGNOFF OPEN``, 25 passed
-     - antenna, slack, clocks, electrical, levels
+     - pending its sign-off
+     - in the pre-run: slack, electrical, and levels (the partition is open)
    * - own checks
-     - 7 of 9 passed
-     - clock trees, flat timing
+     - 6 of 9 passed
+     - clock trees, flat timing, IR drop
 
-.. list-table:: Open misses, full sign-off run of 50283bc
+The pre-run's antenna and clocks checks failed only on pending rows under
+which nothing failed any more, and those rows have since been removed from
+the pending list.
+
+.. list-table:: Open misses, the closure run (release 1.0)
    :header-rows: 1
 
    * - Level
@@ -723,60 +742,86 @@ Every miss of the sign-off stands in its pending list with its figure.
      - Limit
    * - ``brx_lane``
      - capacitance, slow, both modes
-     - 1 pin at 320.9 fF (``u_store.g_bank_register[0].value[0]_reg/Q``)
+     - 1 pin at 319.5 fF (``u_store.g_bank_register[0].value[5]_reg/Q``)
      - 300 fF
-   * - ``brx_top``
-     - antenna
-     - ``lane2_pair[0]`` and ``lane2_data[1]`` at ratios 1,868 and 1,862,
-       ``lane0_pair[3]`` at 465, on Metal2
-     - 200
+   * - ``brx_lane``
+     - slew, slow and typical, both modes
+     - 4 pins slow and 1 typical at the descriptor RAM's data inputs, worst
+       ``u_desc.u_macro/A_DIN[22]`` at 1.027 ns slow and 0.599 ns typical
+     - 0.595 ns slow, 0.476 ns typical
    * - ``brx_top``
      - setup, slow, ``func``
-     - -0.343 ns, 7 endpoints (clock-gate enables)
+     - -0.339 ns, 3 of 28,062 endpoints (clock-gate enables)
      - 0 ns
    * - ``brx_top``
-     - hold, fast
-     - -0.001 ns, 1 endpoint
+     - output hold in ``shift`` (``scan_out[23]``)
+     - -0.005 ns fast
      - 0 ns
    * - ``brx_top``
-     - output hold in ``shift`` (``scan_out[0]``)
-     - -0.234 ns fast, -0.197 ns typical, -0.088 ns slow
-     - 0 ns
-   * - ``brx_top``
-     - port skew in ``shift``
-     - 3.579 ns slow, 2.242 ns typical, 1.521 ns fast
-     - 1.5 ns
-   * - ``brx_top``
-     - slew, slow and typical (``scan_mode`` net)
-     - 8 pins slow and 7 typical, worst 3.237 ns slow
-     - 2.507 ns
+     - fanout, both modes, every corner
+     - 20 pins, worst 14 loads
+       (``clkbuf_0_u_engine0.group_context[3].held_clk/X``)
+     - 8
    * - ``brx_top``
      - levels
      - the partition's sign-off is open
      -
    * - own check
      - clock trees, flat, slow (``core_clk``)
-     - insertion 5.261 ns, skew 1.234 ns
-     - 5.1 ns, 0.8 ns
+     - skew 0.938 ns (insertion 3.792 ns passes)
+     - 0.8 ns
+   * - own check
+     - clock trees, slow (``lane0_clk`` to ``lane3_clk``)
+     - skew 0.521 ns to 0.522 ns flat, 0.520 ns in the partition alone
+     - 0.5 ns
    * - own check
      - flat timing, setup, slow, ``func``
-     - -0.287 ns, 7 endpoints
+     - -0.339 ns, 3 endpoints (clock-gate enables)
      - 0 ns
+   * - own check
+     - flat timing, output hold in ``shift`` (``scan_out[23]``)
+     - -0.015 ns slow, -0.024 ns fast
+     - 0 ns
+   * - own check
+     - IR drop, ``brx_top``
+     - VDD 1.849% (22.19 mV), VSS 2.046% (24.55 mV)
+     - 1.5% in each level
 
-The antenna misses on the lane inputs are from that run, in which the
-lane input buffers had been legalized into the strip, far from their pins.
-The row of lane input buffers under each partition was added for them and
-has not had a sign-off run yet.
+The partition's slew and capacitance misses are on nets that the last
+reroute of its ECO lengthened after the repair. A repair on the rerouted
+wires needs one more route, which loses the router's minimum-area patches.
 
-The output-hold and port-skew misses in ``shift`` come from the one test
-clock reaching the fabric registers through the fabric tree and the core
-registers through the much later core tree.
+The setup miss is at clock-gate enables in the window logic (worst
+``u_seq_window.held_valid[0]`` to ``g_group[4].u_expected_gate``). The
+routed enable net reaches the gate with a slow slew, which raises its setup
+time, and the gate is clocked well before the launching register. The
+fanout misses are at the root buffers of the AAL5 engines' gated context
+clocks, which the flow's fanout split does not reach. The skew misses of
+the core and lane trees and the top's IR drop have not been diagnosed yet.
+
+In ``shift`` the one test clock reaches the fabric registers through the
+fabric tree and the core registers through the later core tree. The port
+skew passes in the pre-run, but with almost no margin at the slow corner.
+The fabric chain's end (``scan_out[23]``) was padded on the estimate and
+came out just short of its output hold on the routed wires.
+
+The lane input nets now run from their pins to the lane port row under
+each partition, and the pre-run's antenna check found no violation on any
+net that it could weigh.
 
 These were not run or not checked:
 
-- The AHB reset release above is a change of the RTL and constraints made
-  after this run, in which ``ahb_hreadyout`` was low in reset. No sign-off
-  run, bench run or own check has been made on it yet.
+- The top's antenna check cannot weigh a net whose only gates are a
+  partition's input pins, because the partition's LEF gives no gate area.
+  The nets from the lane port buffers to the partitions are such nets.
+- The AHB reset rule (see AHB reset release) is in this build. Its recovery
+  and removal against ``fabric_clk`` pass in the top's pre-run and in the
+  flat timing at every corner. Its testbench run (``ahb_reset``) is part of
+  the top's sign-off, which is pending.
+- The top's views (LEF, Liberty and netlist) had not been written from this
+  build when these notes were. The pin spans and the LEF obstruction above
+  were read from the routed database and from an abstract written with the
+  flow's own command.
 - No IR-drop analysis feeds the straps only at their ends, where the chip
   connects (see IR drop).
 - Capture cycles (``scan_mode`` high, ``scan_en`` low) are not a mode of the
