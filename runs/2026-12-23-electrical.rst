@@ -72,4 +72,4 @@ route that moves the wires again. The closure run ended with:
      - 4, worst ``u_desc.u_macro/A_DIN[22]`` 1.027 ns against 0.595 ns
    * - Top slew on ``scan_mode``
      - 8 pins, 3.237 ns against 2.507 ns
-     - ⟨TOPSLEW⟩
+     - none over (sign-off electrical)
