@@ -325,15 +325,15 @@ comparison only.
      - 2.294% (27.53 mV)
      - 0.706% (8.47 mV)
    * - VDD, sign-off
-     - pending the top's sign-off (8.40 mW in each partition)
+     - the workload, 56.60 mW in all (8.40 mW in each partition)
      - 0.05% (0.60 mV)
-     - pending
+     - 0.113% (1.35 mV)
      -
      -
    * - VSS, sign-off
      - as for VDD
      - 0.06% (0.77 mV)
-     - pending
+     - 0.141% (1.69 mV)
      -
      -
 
@@ -362,7 +362,7 @@ an even load. No analysis with the supply at the strap ends has been run.
    * - drop at the middle of the die at the IR-drop check's power
      - 32 mV (2.6%)
    * - drop at the middle of the die at the workload's power
-     - pending the top's sign-off
+     - about 5 mV (0.45%), scaled from the line above to 56.60 mW
 
 Clocks
 ------
@@ -709,9 +709,8 @@ What is not signed off
 ----------------------
 
 Every miss of the sign-off stands in its pending list with its figure. The
-top's sign-off of this run had not finished when these notes were written,
-so its verdict is pending. Its figures below come from the pre-run of its
-slack, clocks, electrical and antenna checks on the same build.
+top's figures below come from its full sign-off on this build, which agreed
+with the earlier run of its slack, clocks, electrical and antenna checks.
 
 .. list-table:: Verdicts, the closure run (release 1.0)
    :header-rows: 1
@@ -723,8 +722,8 @@ slack, clocks, electrical and antenna checks on the same build.
      - ``SIGNOFF OPEN``, 27 passed
      - electrical
    * - ``brx_top``
-     - pending its sign-off
-     - in the pre-run: slack, electrical, and levels (the partition is open)
+     - ``SIGNOFF OPEN``, 26 passed
+     - slack, electrical, and levels (the partition is open)
    * - own checks
      - 6 of 9 passed
      - clock trees, flat timing, IR drop
@@ -814,14 +813,6 @@ These were not run or not checked:
 - The top's antenna check cannot weigh a net whose only gates are a
   partition's input pins, because the partition's LEF gives no gate area.
   The nets from the lane port buffers to the partitions are such nets.
-- The AHB reset rule (see AHB reset release) is in this build. Its recovery
-  and removal against ``fabric_clk`` pass in the top's pre-run and in the
-  flat timing at every corner. Its testbench run (``ahb_reset``) is part of
-  the top's sign-off, which is pending.
-- The top's views (LEF, Liberty and netlist) had not been written from this
-  build when these notes were. The pin spans and the LEF obstruction above
-  were read from the routed database and from an abstract written with the
-  flow's own command.
 - No IR-drop analysis feeds the straps only at their ends, where the chip
   connects (see IR drop).
 - Capture cycles (``scan_mode`` high, ``scan_en`` low) are not a mode of the

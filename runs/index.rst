@@ -170,3 +170,53 @@ did not produce the figure.
      - 0
      - 1,650,168
      - :doc:`2026-12-22-rc-factors-signoff`
+   * - window pipeline model
+     - ``brx_top``
+     - ``make model``, no error
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`2026-12-23-window-pipeline-model`
+   * - tree trial, 300 um trunk, gates and fabric aligned
+     - ``brx_top``
+     - clock tree (estimate)
+     - -0.051
+     - -0.075
+     - 0.057
+     - -
+     - -
+     - 1,629,083
+     - :doc:`2026-12-23-clock-trees`
+   * - lane port band trial
+     - ``brx_top``
+     - global route (estimate)
+     - -0.089
+     - -0.089
+     - 0.062
+     - 0
+     - -
+     - 1,651,948
+     - :doc:`2026-12-23-lane-port-band`
+   * - closure sign-off, release 1.0
+     - ``brx_lane``
+     - sign-off (54a2cfa)
+     - 0.979
+     - 0
+     - 0.059
+     - 0
+     - 0
+     - 338,721
+     - :doc:`2026-12-23-closure-signoff`
+   * - closure sign-off, release 1.0
+     - ``brx_top``
+     - sign-off (54a2cfa)
+     - -0.339
+     - -0.453
+     - 0.037
+     - 0
+     - 0
+     - 1,598,900
+     - :doc:`2026-12-23-closure-signoff`

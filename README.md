@@ -11,65 +11,126 @@ frames in two engines and streams them to the packet buffer on two
 AXI4-Stream ports. Configuration and counters sit behind an AHB-Lite slave.
 
 The specification is in `doc/` (start with `doc/spec.rst`; ports and
-registers are in `doc/interface.rst`).
+registers are in `doc/interface.rst`, and the chip team's notes in
+`doc/integration.rst`).
 
-![brx_top routed (full sign-off run of 50283bc): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
-
-## Status
-
-The design is **not signed off**. The latest full sign-off run, of commit
-50283bc (`runs/2026-12-22-rc-factors-signoff.rst`), rebuilt both levels to
-GDS in 3 h 37 min. The partition is `SIGNOFF OPEN` on one pin over its
-capacitance limit. The top is `SIGNOFF OPEN` on three lane input nets over
-the antenna ratio, setup at seven clock-gate enables
-(-0.343 ns), one hold endpoint (-0.001 ns), the shift mode's port skew and
-output hold, slew on the `scan_mode` net, and the partition's result. Seven
-of the nine own checks passed; the flat core clock tree (insertion and
-skew) and flat setup did not. DRC, LVS, equivalence, the register
-comparison, crossings, IR drop, power, the bench, coverage, mutants and
-gate-level simulation passed at both levels.
-
-The RTL is frozen at commit ad62277. From then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. One
-change has followed: c0668ac registers only bits 16 to 4 of the AAL5
-engines' frame limit, whose bit 3 synthesis had tied to 1, which failed the
-top's register comparison. The outline that 56% utilization gives, recorded
-in `doc/spec.rst` (Floorplan), is the one to be fixed: partitions of
-1,145.76 x 1,617.84 um in a die of 4,743.36 x 2,385.18 um.
-
-Every miss of the last full run stands in `signoff/pending` with its figure.
+![brx_top routed (closure run, release 1.0): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
 
 ## Targets and results
 
-Figures come from `make signoff` at commit 50283bc, recorded in
-`runs/2026-12-22-rc-factors-signoff.rst`, unless the row names another run.
+Figures come from the closure run (release 1.0), recorded in
+`runs/2026-12-23-closure-signoff.rst`, unless the row names another run.
 Timing is extracted, with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +0.966 / -0.343 ns | full sign-off |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.041 / -0.001 ns | full sign-off |
-| Output hold in shift, fast (top) | 0 ns | -0.234 ns | full sign-off |
-| Core clock insertion, flat, slow | 5.1 ns | 5.261 ns | full sign-off, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 1.234 ns | full sign-off, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.569 / 0.463 ns | full sign-off, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 1.131 / 0.304 ns | full sign-off, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 58 / 60 ps | full sign-off |
-| Port skew in shift (partition / top) | 1.5 ns | 0.692 / 3.579 ns | full sign-off |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.975 / 1.131 ns | full sign-off, check-gray |
-| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | full sign-off, check-latency |
-| Partition utilization, routed | 56% | 55.3% | full sign-off, check-outline |
-| Channels between partitions | 40 um | 39.84 um | full sign-off, check-outline |
-| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | full sign-off, check-outline |
-| Static IR drop, partition / top / sum | 1.5% / 1.5% / 3% | 0.405% / 1.272% / 1.526% | full sign-off, check-ir |
-| Power on the workload run (top, partitions included) | - | 62.23 mW | full sign-off |
-| Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | full sign-off |
-| Line / branch coverage, top | 90% / 90% | 99.19% / 98.22% | full sign-off |
-| Mutants caught (partition / top) | locked bars | 27 of 30 / 26 of 30 | full sign-off |
-| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | full sign-off, check-scan |
-| Control outputs unknown after reset | none | none | full sign-off, check-xprop |
-| Antenna (partition / top) | clean | clean / 3 nets | full sign-off |
-| DRC / LVS (both levels) | clean | clean | full sign-off |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +0.979 / -0.339 ns | closure |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.059 / +0.037 ns | closure |
+| Output hold in shift, fast (top) | 0 ns | -0.005 ns | closure |
+| Core clock insertion, flat, slow | 5.1 ns | 3.792 ns | closure, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 0.938 ns | closure, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.105 / 0.522 ns | closure, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.045 / 0.444 ns | closure, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 63 / 57 ps | closure |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.231 / 1.490 ns | closure |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.987 / 1.038 ns | closure, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | closure, check-latency |
+| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | closure (bench) |
+| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | closure (bench) |
+| Differential delay per group at 25 Mb/s | 1 ms | 59 cells in flight against 128 window slots, by the budget in `doc/spec.rst` (Buffering); no bench run applies 1 ms at 25 Mb/s | - |
+| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,053 / 48,633 / 100,809 | closure |
+| Cells, placed and routed (partition / top) | - | 19,046 / 77,952 | closure |
+| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | closure (sign-off `macros`) |
+| Partition utilization, routed | 56% | 55.4% | closure, check-outline |
+| Channels between partitions | 40 um | 39.84 um | closure, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | closure, check-outline |
+| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | closure |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.404% / 2.046% / 2.294% | closure, check-ir |
+| Power on the workload run (top, partitions included) | - | 56.60 mW (partition 8.40 mW) | closure |
+| Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | closure |
+| Line / branch coverage, top | 90% / 90% | 99.42% / 98.55% | closure |
+| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | closure |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | closure, check-scan |
+| Control outputs unknown after reset | none | none | closure, check-xprop |
+| Slew / capacitance / fanout (partition) | none over | 4 / 1 / 0 pins | closure |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 20 pins | closure |
+| Antenna (partition / top) | clean | clean / clean | closure |
+| DRC / LVS (partition / top) | clean | clean / clean | closure |
+
+The block has about 101,000 synthesized cells against the requirements'
+estimate of about 70,000, because the top has 48,633 against the 18,000
+first planned. The planned top size is corrected to 49,000 (nothing is
+padded or cut): the 2,048 window valid bits are flip-flops, since a core
+reset must clear them in one cycle and the loss rule searches a group's 128
+bits at once, and the 104 counters of 32 bits and the engines' eight
+contexts each took more than estimated.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`, which carries this README, and the
+build of the closure run: `make signoff` from a clean checkout into an empty
+build folder, resumed once in the same folder after a fix to the ECO
+stage's report step (run record `runs/2026-12-23-closure-signoff.rst`,
+with its durations). Its flow inputs are those of e8e5314. **The design is not
+signed off.**
+
+| Level or check | Verdict |
+|---|---|
+| `brx_lane` sign-off | SIGNOFF OPEN: 27 checks passed, electrical open (4 slew pins, 1 capacitance pin); `--release`: SIGNOFF FAIL on the same items |
+| `brx_top` sign-off | SIGNOFF OPEN: 26 checks passed, open: slack (setup at three clock-gate enables, shift output hold), electrical (fanout at 20 gated clock roots), levels (the partition is OPEN); DRC, LVS, antenna, clocks, crossings, IR, power, bench, coverage and mutants pass; `--release` not run |
+| Own checks | 6 of 9 pass (latency, four-state reset, scan at both levels, Gray buses, outline); clocks, flat timing and IR drop fail |
+
+What is open, each with its best figure and cause (all in `signoff/pending`):
+
+- Partition slew and capacitance: 4 pins over at the descriptor RAM's data
+  inputs (worst 1.027 ns against 0.595 ns) and one bank register's output
+  at 319.5 fF against 300 fF. Each reroute of the ECO moves these long nets
+  by a third or more after its repair. Three attempts have not closed this
+  class: repair before the reroute at 20% and at 40% margin, and a repair on
+  the rerouted wires, which needs one more route that moves them again.
+- Top setup: -0.339 ns at three clock-gate enables; the worst enable net
+  reaches its gate with 1.06 ns of slew, and the gate is clocked 1.2 ns
+  ahead of the launching register.
+- Top shift output hold: -0.005 ns at `scan_out[23]`, fast corner.
+- Top fanout: the tree builder's root buffers of the AAL5 engines' gated
+  context clocks drive up to 14 loads against 8.
+- The top's `levels` check, which needs the partition's PASS.
+- Flat core clock skew 0.938 ns against 0.8 ns (insertion 3.792 ns, met),
+  and the lane clock's skew 0.520 to 0.522 ns against 0.5 ns.
+- The top's own IR-drop share, 2.046% against 1.5% (sum with the partition
+  2.294% against 3%), not yet diagnosed.
+
+The release goes on from this routed database, and `make handoff` built
+the views and reports below from it.
+
+Since 50283bc the closure flow cut the core tree's late edge from 5.261 to
+3.792 ns, met the shift mode's port skew (1.490 ns against 1.5 ns, from
+3.579 ns), cleared the top's antenna misses by a row of lane port buffers
+under each partition (lane input wire delay from 1.55 to 3.10 ns down to
+0.12 to 0.14 ns in the trial), and cleared the slew on `scan_mode` and the
+top's hold miss. The RTL is frozen at ad62277; three changes have followed,
+each for a report or a review (`CHANGELOG.rst`).
+
+## Hand-off
+
+`make handoff`, run on the sign-off build, writes each level's views and
+reports to `build/handoff/LEVEL/`. The files below came from the build of
+the closure run (`runs/2026-12-23-closure-signoff.rst` has excerpts of the
+reports).
+
+| View or report | `brx_lane` | `brx_top` |
+|---|---|---|
+| GDS (checked against each macro's and partition's own GDS, `reports/gds.txt`) | `6_final.gds` | `6_final.gds`, with the partition drawn in it four times |
+| Final netlist | `6_final.v` | `6_final.v`, and the partition's as `brx_lane_6_final.v` |
+| SPEF at nominal, slow and fast (sign-off's capacitance factors 1.0, 1.12, 0.88) | `6_final.spef`, `6_final_slow.spef`, `6_final_fast.spef` | the same names, and the partition's as `brx_lane_6_final*.spef` |
+| LEF abstract | `brx_lane.lef` | `brx_top.lef`, one block that covers the four partitions under the strip (`reports/abstract.txt`) |
+| Liberty timing models, slow, typical and fast | `brx_lane_slow.lib`, `brx_lane_typ.lib`, `brx_lane_fast.lib` | `brx_top_slow.lib`, `brx_top_typ.lib`, `brx_top_fast.lib` |
+| SDC of both modes | `brx_lane.func.sdc`, `brx_lane.shift.sdc` | `brx_top.func.sdc`, `brx_top.shift.sdc` |
+| Timing reports by clock group, both modes, slow and fast: worst setup and hold paths, port paths, clock insertion and skew | `reports/timing_{func,shift}_{slow,fast}.txt` | the same |
+| Gray-bus skew, slow and fast | `reports/gray_skew_{slow,fast}.txt` | the same, flat with the partitions |
+
+The SDC files source `/opt/signoff/sdc.tcl` for the mean clock arrival that
+the port budgets count from, so a chip flow needs that file beside them.
 
 ## Building and checking
 
@@ -77,7 +138,8 @@ Tools that the project needs, all on the path: `signoff` (the sign-off
 command; only its SIGNOFF PASS signs a level off), `yosys` with `read_slang`,
 `openroad` and `sta`, `verilator` 5, `iverilog` 13, `klayout`, `python3`
 with `venv`, and the IHP SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2`.
-`make model` also needs the Debian package `rumur`, which it installs.
+`make model` also needs the Debian package `rumur`, which it installs when
+it is missing.
 
 The test command is
 
@@ -89,7 +151,10 @@ levels (coverage must reach 90% of lines and branches), the partition's
 flow through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the floorplan and scan check on the placed partition, and
-`signoff run --early` at both levels.
+`signoff run --early` at both levels. CI places only the partition, so the
+top's early check runs on its synthesized netlist without a timing view of
+the partition: paths into and out of the partitions, and the band of lane
+port buffers under them, are judged only by `make signoff`.
 
 Other targets:
 
@@ -98,7 +163,7 @@ Other targets:
 | `make model` | the two Murphi models of the sequence window (outside CI) |
 | `make lane`, `make top` | each level through every stage to GDS, a stage again only when its inputs changed |
 | `make signoff` | every level from a clean build to GDS, `signoff run` at both levels, then every own check; writes `build/signoff/own_checks.txt` with each check's result and the run's duration |
-| `make handoff` | GDS, netlist, SPEF (nominal, and slow and fast at sign-off's capacitance factors), LEF, Liberty for each corner and the SDC of both modes for each level, in `build/handoff/` |
+| `make handoff` | the hand-off views and reports above, from the sign-off build |
 | `make check-latency` | in-order cell latency on the RTL, inside a frame and at end of frame, against 20 core cycles |
 | `make check-xprop` | four-state reset simulation in Icarus: no control output unknown after each reset |
 | `make check-scan` | scan shift through every chain of a level's final netlist (`SCAN_LEVEL=brx_top` for the top) |
@@ -106,8 +171,9 @@ Other targets:
 | `make check-clocks` | insertion and skew of every clock at every flop and SRAM pin, both corners, flat at the top |
 | `make check-flat` | flat timing of the top with the four partitions' netlists and parasitics, both modes, slow and fast |
 | `make check-ir` | static IR drop of each level against 1.5% and their sum against 3% |
-| `make check-outline` | the routed partition's utilization, the channels, the outline and the row of partitions |
+| `make check-outline` | the routed partition's utilization, the channels, the outline, the row of partitions and the band of lane port buffers |
 
 These own checks cover what the sign-off command does not measure; each was
 seen to fail on a bad input (`runs/`). Build results go to `build/`, which
-is not committed. Run records are in `runs/`.
+is not committed. Run records are in `runs/`, and the changes of each
+release in `CHANGELOG.rst`.
