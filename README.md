@@ -77,7 +77,7 @@ signed off.**
 | Level or check | Verdict |
 |---|---|
 | `brx_lane` sign-off | SIGNOFF OPEN: 27 checks passed, electrical open (4 slew pins, 1 capacitance pin); `--release`: SIGNOFF FAIL on the same items |
-| `brx_top` sign-off | SIGNOFF OPEN: 26 checks passed, open: slack (setup at three clock-gate enables, shift output hold), electrical (fanout at 20 gated clock roots), levels (the partition is OPEN); DRC, LVS, antenna, clocks, crossings, IR, power, bench, coverage and mutants pass; `--release` not run |
+| `brx_top` sign-off | SIGNOFF OPEN: 26 checks passed, open: slack (setup at three clock-gate enables, shift output hold), electrical (fanout at 20 gated clock roots), levels (the partition is OPEN); DRC, LVS, antenna, clocks, crossings, IR, power, bench, coverage and mutants pass; `--release` not run, since its bars allow no open item |
 | Own checks | 6 of 9 pass (latency, four-state reset, scan at both levels, Gray buses, outline); clocks, flat timing and IR drop fail |
 
 What is open, each with its best figure and cause (all in `signoff/pending`):
