@@ -224,8 +224,9 @@ What failed or went unchecked
   lies in the strip west of the first window bank.
 - The lane tree's skew rose from 0.404 to 0.520 ns in the partition alone.
 - CI ran on a clean clone of e8e5314 with an empty HOME beside this run,
-  with 6 cores for its sign-off steps, and passed in 24 min 41 s. It was
-  not timed alone.
+  with 6 cores for its sign-off steps, and passed in 24 min 41 s. Alone, on
+  a clean clone of 3b15882 with an empty HOME and its default 12 cores, it
+  passed in 15 min 17 s.
 - The top's ``signoff run --release`` was not run: its own sign-off has open
   items, which the release bars do not allow.
 - The top's antenna check cannot weigh nets that end only at a partition's
