@@ -26,6 +26,10 @@ read_spef $::env(IR_PARASITICS)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+# Every net toggles on the same share of its clock's cycles. Activity propagated from the inputs
+# gave the CRC-32 trees' cells about 30 transitions a cycle, since sta treats their reconverging
+# inputs as independent, and 14 such cells drew 1.4 mW from one 75 um stretch of rail.
+set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 set level_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 
@@ -116,8 +120,8 @@ set handle [open $report_file w]
 puts $handle "Static IR drop of $level"
 puts $handle [format "power: %.6f W, %.3f mW of the level's own cells and %.3f mW of its partitions" \
   [expr {$level_power + $block_power}] [expr {1000.0 * $level_power}] [expr {1000.0 * $block_power}]]
-puts $handle "Cell power from sta at the typical corner ([format %.2f $supply] V), functional SDC, inputs toggling on\
-[format %.0f [expr {100.0 * $activity}]]% of their clock's cycles and propagated, parasitics from [file tail $::env(IR_PARASITICS)]."
+puts $handle "Cell power from sta at the typical corner ([format %.2f $supply] V), functional SDC, every input and net\
+toggling on [format %.0f [expr {100.0 * $activity}]]% of its clock's cycles, parasitics from [file tail $::env(IR_PARASITICS)]."
 puts $handle "Sources: every node of each rail's highest layer ([join $source_layers {, }]), which carries the level's\
 supply pins, with no resistance outside them. Layer resistance from the technology LEF."
 if {[llength $blocks]} {
