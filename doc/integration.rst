@@ -299,7 +299,10 @@ levels, because their drops add. The block's own checks hold each of its
 two levels to 1.5%, and the chip gets what the block leaves of the 3%.
 
 The IR-drop check sums the worst drop of each level, at the typical corner
-with every input toggling on 10% of its clock's cycles. The sign-off takes
+with every input and net toggling on 10% of its clock's cycles. Activity
+propagated from the inputs is not used, because sta treats the reconverging
+inputs of the CRC-32 trees as independent and gave their cells about 30
+transitions a cycle. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 

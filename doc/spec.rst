@@ -913,14 +913,19 @@ Repair on the routed wires
    The partition is repaired on its extracted wires in two ECO stages after
    detailed routing. The first (``5_3_eco``) extracts the routed wires at
    each corner's sign-off RC, repairs slew, capacitance, setup and hold, and
-   routes the partition again from a fresh global route. The reroute moves
-   wires, so the second stage (``5_4_eco``) extracts them again and repairs
-   slew and capacitance on them. It runs in a session of its own, because
-   the resizer refuses extracted parasitics in a session that has routed
-   (EST-0104). If this repair adds, resizes or moves any cell, every signal
-   wire is removed and the partition is routed once more in the same way.
-   The wires of that last route are extracted and reported, and not
-   repaired again.
+   routes the partition again from a fresh global route. The nets that this
+   repair makes have no extracted wires, and the resizer sizes them on a
+   wire load model, so every net is judged once more on placement estimates
+   before the reroute. Without that step four ``sg13g2_buf_1`` wire buffers
+   placed 500 um from the descriptor RAM drove its data inputs at 1.03 ns.
+
+   The reroute moves wires, so the second stage (``5_4_eco``) writes the
+   database, extracts the wires again and checks slew and capacitance on
+   them. If any pin is over, it repairs as the first stage does, routes the
+   partition once more and writes the database again. The wires of that
+   last route are extracted and reported, and not repaired again. The
+   database is always written before an extraction, because the extraction
+   drops the router's minimum-area patches.
 
    Both stages repair to 40% under the slew and capacitance limits, as
    global routing does, because each reroute moved the bank registers'
@@ -932,6 +937,14 @@ Repair on the routed wires
    The top is not repaired on its routed wires, because each round routes
    the whole level again, which takes the top over an hour. Its ECO stages
    pass the routed database through.
+
+Data slew in the top
+   The kit's cells allow 2.5 ns of slew, and repair to 40% under that left
+   enable cones in the top with 1.0 ns edges on long nets. A clock gate's
+   setup time rises with the slew at its enable: it was 0.475 ns at the
+   gate where the closure run missed setup by 0.339 ns. The flow's repairs
+   in the top therefore hold data nets to 1.2 ns (``SIGNAL_SLEW_LIMIT``),
+   0.72 ns after the 40% margin. Sign-off keeps the kit's limits.
 
 Clock trees
 -----------
@@ -1005,7 +1018,10 @@ the gate's enable path. The flow delays each gate with buffers ahead of its
 clock pin as long as its latest register stays before the mean arrival of
 its clock's registers, so the padding that its leaves would get goes ahead
 of the gate and the mean does not move. Free registers that arrive more than
-0.3 ns before the clock's 98th percentile get a buffer on their leaf net.
+0.2 ns before the clock's 98th percentile get a buffer on their leaf net. A
+gated net that the tree builder leaves unbuilt can hold a hundred sinks, so
+the buffers that split it by location are grouped again, eight to a buffer,
+until no clock net drives more than eight pins.
 
 In ``shift`` the fabric tree keeps its own insertion, so the delay ahead of
 its first buffer is sized from the core tree as built: delay cells at the
@@ -1016,7 +1032,7 @@ passes 2.3 ns, since the repair after this step and the routed extraction
 add about 0.26 ns. The lane tree is brought within 1.0 ns of the
 partition's core tree in the same way, its latest register at most 2.1 ns.
 A scan chain end that still leaves ahead of M gets delay cells ahead of its
-scan output in the shift-hold stage, until its hold slack is 0.45 ns at the
+scan output in the shift-hold stage, until its hold slack is 0.55 ns at the
 top.
 
 Lane
@@ -1056,7 +1072,8 @@ The static drop limit of 3% of the supply is shared, because the drops of the
 two levels add: 1.5% inside a partition, from its TopMetal1 pins to its
 cells, and 1.5% in the top, from the top's pins to the partitions' pins and
 the top's cells. At the typical supply of 1.20 V each share is 18 mV. The
-drop is taken at the power of the workload run. Strap widths and pitches are
+IR-drop check takes every net toggling on 10% of its clock's cycles, and
+sign-off takes the power of the workload run. Strap widths and pitches are
 set from the first drop analysis.
 
 Scan

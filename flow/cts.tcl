@@ -20,6 +20,9 @@ detailed_placement
 # stays free here so that the chains' shift paths get hold repair as well.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+if {[info exists ::env(SIGNAL_SLEW_LIMIT)]} {
+  set_max_transition $::env(SIGNAL_SLEW_LIMIT) [current_design]
+}
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
@@ -32,8 +35,11 @@ proc pin_location {pin} {
   return [list $x $y]
 }
 
-proc location_groups {pins} {
-  set span [expr {$::env(CTS_CLUSTER_DIAMETER) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc location_groups {pins {diameter {}}} {
+  if {$diameter eq ""} {
+    set diameter $::env(CTS_CLUSTER_DIAMETER)
+  }
+  set span [expr {$diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
   set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -44,7 +50,8 @@ proc location_groups {pins} {
   set axis [expr {$width >= $height ? 0 : 1}]
   set ordered [lmap entry [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_location $pin] $axis]}]] {lindex $entry 0}]
   set half [expr {[llength $ordered] / 2}]
-  return [concat [location_groups [lrange $ordered 0 [expr {$half - 1}]]] [location_groups [lrange $ordered $half end]]]
+  return [concat [location_groups [lrange $ordered 0 [expr {$half - 1}]] $diameter] \
+    [location_groups [lrange $ordered $half end] $diameter]]
 }
 
 set ::balanced 0
@@ -97,12 +104,23 @@ proc drives_partition {net} {
   return 0
 }
 
-foreach net [clock_nets] {
-  set loads [net_loads $net]
-  if {[llength $loads] > 8} {
-    foreach group [location_groups $loads] {
-      buffer_group $group clock_fanout
+# A gated net that the tree builder left unbuilt can hold a hundred sinks, and its first split
+# then gives more than 8 buffers. Those are grouped again by count alone, a level at a time.
+for {set level 0} {$level < 3} {incr level} {
+  set split 0
+  foreach net [clock_nets] {
+    set loads [net_loads $net]
+    if {[llength $loads] > 8} {
+      set diameter [expr {$level == 0 ? $::env(CTS_CLUSTER_DIAMETER) : 1.0e6}]
+      foreach group [location_groups $loads $diameter] {
+        buffer_group $group clock_fanout
+      }
+      incr split
     }
+  }
+  puts "fanout level $level: $split clock nets split"
+  if {!$split} {
+    break
   }
 }
 

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db [file join $::env(RESULTS) 2_pdn.odb]
 read_sdc $::env(SDC_FUNC)
+if {[info exists ::env(SIGNAL_SLEW_LIMIT)]} {
+  set_max_transition $::env(SIGNAL_SLEW_LIMIT) [current_design]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)

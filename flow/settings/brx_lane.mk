@@ -56,7 +56,9 @@ CTS_CLUSTER_DIAMETER = 60
 # Buffers 300 um apart on the trunk: at 100 um the top's path from the pin to a clock gate held
 # 16 buffers, and the core tree reached the top's registers at 4.7 to 5.3 ns on the estimate.
 CTS_BUFFER_DISTANCE = 300
-CTS_SKEW_WINDOW = 0.3
+# Early registers are padded to within 0.2 ns of the 98th percentile on the estimate. At 0.3 ns
+# the routed lane clock spread 0.355 ns and, with the 5% early derate, missed its 0.5 ns skew.
+CTS_SKEW_WINDOW = 0.2
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
 # shift mode clocks both trees from one pin, so the lane tree is brought within 1 ns of the core

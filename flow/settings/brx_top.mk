@@ -48,6 +48,10 @@ PDN_PARTITION_MASTER = brx_lane
 PLACE_DENSITY = 0.6
 SETUP_MARGIN = 0.1
 SIGNAL_LAYERS = Metal2-Metal5
+# The kit allows 2.5 ns of slew, so repair left enable cones with 1.0 ns edges on long nets: a
+# clock gate's setup time rose to 0.475 ns there and the routed top missed setup by 0.339 ns. The
+# flow's repair holds data nets to this limit instead; sign-off keeps the kit's.
+SIGNAL_SLEW_LIMIT = 1.2
 
 # scan, chain number and clock
 SCAN_CHAINS = 16:core_clk 17:core_clk 18:core_clk 19:core_clk 20:core_clk 21:core_clk 22:core_clk 23:fabric_clk
@@ -60,7 +64,9 @@ CTS_CLUSTER_DIAMETER = 60
 # Buffers 300 um apart on the trunk: at 100 um the top's path from the pin to a clock gate held
 # 16 buffers, and the core tree reached the top's registers at 4.7 to 5.3 ns on the estimate.
 CTS_BUFFER_DISTANCE = 300
-CTS_SKEW_WINDOW = 0.3
+# Early registers are padded to within 0.2 ns of the 98th percentile on the estimate. At 0.3 ns
+# the routed lane clock spread 0.355 ns and, with the 5% early derate, missed its 0.5 ns skew.
+CTS_SKEW_WINDOW = 0.2
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
 # In shift mode the fabric tree's port registers must lie within 1.5 ns of the mean of all port
@@ -77,9 +83,10 @@ CLOCK_GATE_CELL = sg13g2_slgcp_1
 CLOCK_GATE_DELAY_CELL = sg13g2_buf_4
 CLOCK_GATE_STEP = 0.12
 HOLD_MARGIN = 0.1
-# a partition's scan chain end left 0.234 ns ahead of the mean at the fast corner in shift, where
-# the flow's estimate had it met with 0.1 ns to spare
-SHIFT_OUTPUT_MARGIN = 0.45
+# A partition's scan chain end left 0.234 ns ahead of the mean at the fast corner in shift, where
+# the flow's estimate had it met with 0.1 ns to spare. The fabric chain's end, padded to 0.45 ns
+# on the estimate, came out 0.005 ns short on the routed wires.
+SHIFT_OUTPUT_MARGIN = 0.55
 SHIFT_OUTPUT_CELL = sg13g2_dlygate4sd1_1
 REPAIR_MARGIN = 40
 
