@@ -91,6 +91,9 @@ SHIFT_OUTPUT_CELL = sg13g2_dlygate4sd1_1
 REPAIR_MARGIN = 40
 
 # routing
+# The routed top read 0.35 ns less setup slack than its global route at the same clock-gate
+# enables, so the repair at global route aims that much higher.
+GRT_SETUP_MARGIN = 0.45
 ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
