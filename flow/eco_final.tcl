@@ -14,6 +14,55 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set database [file join $::env(RESULTS) 5_4_eco.odb]
 write_db $database
 if {!$::env(ECO_REPAIR)} {
+  # In shift the fabric tree's port registers must arrive within 1.5 ns of the mean, which the tree
+  # stage sets on the placement estimate. On the routed wires the core tree came out later, and the
+  # earliest fabric register led the mean by 1.58 ns. The fabric tree's delay cells are then swapped,
+  # one at a time, for a slower cell of the same footprint and pins, which needs no new wire, until
+  # the lead is under SHIFT_ALIGN_LEAD. Extraction drops the router's patches, so the swaps are
+  # made on a second copy of the database that was written above.
+  if {[info exists ::env(SHIFT_ALIGN_SWAP)]} {
+    lassign $::env(SHIFT_ALIGN_SWAP) clock reference slower
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor 1.0 -gndc_factor 1.12 -cc_factor 1.12
+    set spef [file join $::env(RESULTS) 5_4_eco_slow.spef]
+    write_spef $spef
+    read_spef -corner slow $spef
+
+    proc shift_lead {clock reference} {
+      set times {}
+      foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] && [string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          dict lappend times [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+        }
+      }
+      set reference_times [dict get $times $reference]
+      set mean [expr {[tcl::mathop::+ {*}$reference_times] / double([llength $reference_times])}]
+      return [expr {$mean - [tcl::mathfunc::min {*}[dict get $times $clock]]}]
+    }
+
+    set swapped {}
+    foreach cell [lsort [lmap inst [get_cells ${clock}_align_*] {get_full_name $inst}]] {
+      set lead [shift_lead $clock $reference]
+      puts [format "%s leads the %s mean by %.3f ns" $clock $reference $lead]
+      if {$lead <= $::env(SHIFT_ALIGN_LEAD)} {
+        break
+      }
+      replace_cell [get_cells $cell] $slower
+      lappend swapped $cell
+    }
+    puts [format "%s leads the %s mean by %.3f ns after %d swaps" $clock $reference [shift_lead $clock $reference] [llength $swapped]]
+
+    if {[llength $swapped]} {
+      set copy [odb::dbDatabase_create]
+      odb::read_db $copy $database
+      set master [$copy findMaster $slower]
+      foreach cell $swapped {
+        [[[$copy getChip] getBlock] findInst $cell] swapMaster $master
+      }
+      odb::write_db $copy $database
+    }
+  }
   exit
 }
 

@@ -107,6 +107,10 @@ ECO_MARGIN = 20
 # sign-off read 0.18 ns less setup slack on a register read path than this round's extraction
 ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.03
+# the fabric tree's delay cells swapped for a slower cell of the same footprint on the routed
+# top, until its earliest register leads the core registers' mean by at most SHIFT_ALIGN_LEAD
+SHIFT_ALIGN_SWAP = fabric_clk core_clk sg13g2_dlygate4sd2_1
+SHIFT_ALIGN_LEAD = 1.35
 
 # fill
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
