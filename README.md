@@ -14,46 +14,46 @@ The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`).
 
-![brx_top routed (closure run, release 1.0): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
+![brx_top routed (second closure run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
 
 ## Targets and results
 
-Figures come from the closure run (release 1.0), recorded in
-`runs/2026-12-23-closure-signoff.rst`, unless the row names another run.
+Figures come from the second closure run, recorded in
+`runs/2026-12-23-round2-signoff.rst` (round 2), unless the row names another run.
 Timing is extracted, with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +0.979 / -0.339 ns | closure |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.059 / +0.037 ns | closure |
-| Output hold in shift, fast (top) | 0 ns | -0.005 ns | closure |
-| Core clock insertion, flat, slow | 5.1 ns | 3.792 ns | closure, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 0.938 ns | closure, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.105 / 0.522 ns | closure, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.045 / 0.444 ns | closure, check-clocks |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +0.961 / +0.129 ns | round 2 |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.039 / +0.036 ns | round 2 |
+| Output hold in shift, fast (top) | 0 ns | met (shift hold +0.036 ns) | round 2 |
+| Core clock insertion, flat, slow | 5.1 ns | 4.027 ns | round 2, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 1.167 ns | round 2, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.112 / 0.501 ns | round 2, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.465 / 0.402 ns | round 2, check-clocks |
 | Clock slew at typical (partition / top) | 150 ps | 63 / 57 ps | closure |
-| Port skew in shift, slow (partition / top) | 1.5 ns | 0.231 / 1.490 ns | closure |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.987 / 1.038 ns | closure, check-gray |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.231 / 1.344 ns | closure / round 2 |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 1.034 / 1.043 ns | round 2, check-gray |
 | In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | closure, check-latency |
 | Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | closure (bench) |
 | Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | closure (bench) |
 | Differential delay per group at 25 Mb/s | 1 ms | 59 cells in flight against 128 window slots, by the budget in `doc/spec.rst` (Buffering); no bench run applies 1 ms at 25 Mb/s | - |
 | Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,053 / 48,633 / 100,809 | closure |
-| Cells, placed and routed (partition / top) | - | 19,046 / 77,952 | closure |
+| Cells, placed and routed (partition / top) | - | 19,452 / 88,041 | round 2 |
 | SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | closure (sign-off `macros`) |
-| Partition utilization, routed | 56% | 55.4% | closure, check-outline |
+| Partition utilization, routed | 56% | 55.7% | round 2, check-outline |
 | Channels between partitions | 40 um | 39.84 um | closure, check-outline |
 | Die aspect | 2:1 (1.9 to 2.1) | 1.989 | closure, check-outline |
 | Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | closure |
-| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.404% / 2.046% / 2.294% | closure, check-ir |
-| Power on the workload run (top, partitions included) | - | 56.60 mW (partition 8.40 mW) | closure |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.603% / 1.125% / 1.728% | round 2, check-ir |
+| Power on the workload run (top, partitions included) | - | 61.31 mW (partition 8.74 mW) | round 2 |
 | Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | closure |
 | Line / branch coverage, top | 90% / 90% | 99.42% / 98.55% | closure |
 | Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | closure |
 | Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | closure, check-scan |
 | Control outputs unknown after reset | none | none | closure, check-xprop |
-| Slew / capacitance / fanout (partition) | none over | 4 / 1 / 0 pins | closure |
-| Slew / capacitance / fanout (top) | none over | 0 / 0 / 20 pins | closure |
+| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | round 2 |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | round 2 |
 | Antenna (partition / top) | clean | clean / clean | closure |
 | DRC / LVS (partition / top) | clean | clean / clean | closure |
 
@@ -67,49 +67,30 @@ contexts each took more than estimated.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`, which carries this README, and the
-build of the closure run: `make signoff` from a clean checkout into an empty
-build folder, resumed once in the same folder after a fix to the ECO
-stage's report step (run record `runs/2026-12-23-closure-signoff.rst`,
-with its durations). Its flow inputs are those of e8e5314. **The design is not
-signed off.**
+Release 1.0 is the commit tagged `v1.0` (run record
+`runs/2026-12-23-closure-signoff.rst`), which was not signed off.
+
+Since then both levels give SIGNOFF PASS on the build of the second
+closure run (`runs/2026-12-23-round2-signoff.rst`). The partition passed
+within `make signoff`. The top passed after its last ECO stage (the fabric
+tree's delay cells swapped on the routed database) was added and run again
+in the same build, so a full `make signoff` at the current commit has not
+yet been run.
 
 | Level or check | Verdict |
 |---|---|
-| `brx_lane` sign-off | SIGNOFF OPEN: 27 checks passed, electrical open (4 slew pins, 1 capacitance pin); `--release`: SIGNOFF FAIL on the same items |
-| `brx_top` sign-off | SIGNOFF OPEN: 26 checks passed, open: slack (setup at three clock-gate enables, shift output hold), electrical (fanout at 20 gated clock roots), levels (the partition is OPEN); DRC, LVS, antenna, clocks, crossings, IR, power, bench, coverage and mutants pass; `--release` not run, since its bars allow no open item |
-| Own checks | 6 of 9 pass (latency, four-state reset, scan at both levels, Gray buses, outline); clocks, flat timing and IR drop fail |
+| `brx_lane` sign-off | SIGNOFF PASS, 28 checks passed |
+| `brx_top` sign-off | SIGNOFF PASS, 29 checks passed |
+| Own checks | 8 of 9 pass (latency, four-state reset, scan at both levels, Gray buses, flat timing, IR drop, outline); clocks fails |
 
-What is open, each with its best figure and cause (all in `signoff/pending`):
+What is open (in `signoff/pending`):
 
-- Partition slew and capacitance: 4 pins over at the descriptor RAM's data
-  inputs (worst 1.027 ns against 0.595 ns) and one bank register's output
-  at 319.5 fF against 300 fF. Each reroute of the ECO moves these long nets
-  by a third or more after its repair. Three attempts have not closed this
-  class: repair before the reroute at 20% and at 40% margin, and a repair on
-  the rerouted wires, which needs one more route that moves them again.
-- Top setup: -0.339 ns at three clock-gate enables; the worst enable net
-  reaches its gate with 1.06 ns of slew, and the gate is clocked 1.2 ns
-  ahead of the launching register.
-- Top shift output hold: -0.005 ns at `scan_out[23]`, fast corner.
-- Top fanout: the tree builder's root buffers of the AAL5 engines' gated
-  context clocks drive up to 14 loads against 8.
-- The top's `levels` check, which needs the partition's PASS.
-- Flat core clock skew 0.938 ns against 0.8 ns (insertion 3.792 ns, met),
-  and the lane clock's skew 0.520 to 0.522 ns against 0.5 ns.
-- The top's own IR-drop share, 2.046% against 1.5% (sum with the partition
-  2.294% against 3%), not yet diagnosed.
-
-The release goes on from this routed database, and `make handoff` built
-the views and reports below from it.
-
-Since 50283bc the closure flow cut the core tree's late edge from 5.261 to
-3.792 ns, met the shift mode's port skew (1.490 ns against 1.5 ns, from
-3.579 ns), cleared the top's antenna misses by a row of lane port buffers
-under each partition (lane input wire delay from 1.55 to 3.10 ns down to
-0.12 to 0.14 ns in the trial), and cleared the slew on `scan_mode` and the
-top's hold miss. The RTL is frozen at ad62277; three changes have followed,
-each for a report or a review (`CHANGELOG.rst`).
+- Flat core clock skew 1.167 ns against 0.8 ns (insertion 4.027 ns, met).
+  The latest registers are in the AAL5 engines' contexts, one buffer level
+  deeper after the regrouped fanout split.
+- Lane clock skew in the flat top, 0.500 to 0.501 ns against 0.5 ns.
+- `make handoff` has not been run on this build; the hand-off files below
+  are those of release 1.0.
 
 ## Hand-off
 
