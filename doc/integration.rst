@@ -6,11 +6,15 @@ placements of the hard partition ``brx_lane``. The chip instantiates
 ``brx_top`` once, unrotated (R0), with its north edge toward the packet
 buffer and its south edge toward the transceiver pads.
 
-The design is not signed off (see What is not signed off). The figures in
-these notes come from the closure run (release 1.0), a full rebuild of
-commit 1c120c1 whose flow inputs are those of e8e5314. Each figure stands in
-one table whose title names that run. Limits and constraints are not run
-figures and carry no run.
+Both levels are signed off by the sign-off command, and one of the block's
+own checks (the clock trees) fails (see What is not signed off). Each figure
+stands in one table whose title names its run. The IR drop, clock and
+verdict tables come from the release 1.1 run, a full rebuild of commit
+a1cf85a. The outline, pin, supply and scan tables come from the closure run
+(release 1.0), a full rebuild of commit 1c120c1 whose flow inputs are those
+of e8e5314. The floorplan, power grid and scan scripts have not changed
+since, and the release 1.1 run placed the same pins and chains. Limits and
+constraints are not run figures and carry no run.
 
 Views
 -----
@@ -306,7 +310,7 @@ transitions a cycle. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 
-.. list-table:: Static IR drop at 1.20 V, the closure run (release 1.0)
+.. list-table:: Static IR drop at 1.20 V, the release 1.1 run
    :header-rows: 1
 
    * - Rail and analysis
@@ -316,34 +320,32 @@ comparison only.
      - Block share
      - Left to the chip
    * - VDD, IR-drop check
-     - 337.2 mW (169.2 mW in the top's cells, 42.0 mW in each partition)
-     - 0.404% (4.85 mV)
-     - 1.849% (22.19 mV)
-     - 2.253% (27.04 mV)
-     - 0.747% (8.96 mV)
+     - 408.3 mW (216.0 mW in the top's cells, 48.1 mW in each partition)
+     - 0.603% (7.24 mV)
+     - 1.124% (13.49 mV)
+     - 1.727%
+     - 1.273%
    * - VSS, IR-drop check
      - as for VDD
-     - 0.248% (2.98 mV)
-     - 2.046% (24.55 mV)
-     - 2.294% (27.53 mV)
-     - 0.706% (8.47 mV)
+     - 0.340% (4.08 mV)
+     - 0.574% (6.89 mV)
+     - 0.914%
+     - 2.086%
    * - VDD, sign-off
-     - the workload, 56.60 mW in all (8.40 mW in each partition)
-     - 0.05% (0.60 mV)
-     - 0.113% (1.35 mV)
+     - the workload, 61.31 mW in all (8.74 mW in each partition)
+     - 0.055% (0.66 mV)
+     - 0.119% (1.42 mV)
      -
      -
    * - VSS, sign-off
      - as for VDD
-     - 0.06% (0.77 mV)
-     - 0.141% (1.69 mV)
+     - 0.067% (0.81 mV)
+     - 0.114% (1.37 mV)
      -
      -
 
-The top's drop is over its 1.5% share on both rails, with the worst
-terminals in the strip just west of the window SRAMs. The sum with the
-partition stays within 3%, and the chip gets the remainder in the last
-column (see What is not signed off).
+Each level is within its 1.5% share on both rails, and the chip gets the
+remainder in the last column.
 
 The share left to the chip covers the chip's drop from its supply to the
 ends of the block's straps and also the drop along the straps themselves.
@@ -353,7 +355,7 @@ block's figures. The table below estimates it from the layout's sizes, with
 TopMetal2 at 0.0145 ohm per square, for straps fed only at both ends under
 an even load. No analysis with the supply at the strap ends has been run.
 
-.. list-table:: Drop along end-fed straps, estimate, the closure run (release 1.0)
+.. list-table:: Drop along end-fed straps, estimate, the release 1.1 run
    :header-rows: 1
 
    * - Item
@@ -363,9 +365,9 @@ an even load. No analysis with the supply at the strap ends has been run.
    * - the 30 straps and two ring sides of VDD in parallel, end to end
      - 0.9 ohm
    * - drop at the middle of the die at the IR-drop check's power
-     - 32 mV (2.6%)
+     - 38 mV (3.2%)
    * - drop at the middle of the die at the workload's power
-     - about 5 mV (0.45%), scaled from the line above to 56.60 mW
+     - about 6 mV (0.48%), scaled from the line above to 61.31 mW
 
 Clocks
 ------
@@ -408,7 +410,7 @@ cell (``sg13g2_buf_4``) and the 5% derates, from the block's own flat clock
 check. The last column is the sign-off's mean arrival over the top's port
 registers of that clock, which is where the port budgets count from.
 
-.. list-table:: Clock insertion, the closure run (release 1.0)
+.. list-table:: Clock insertion, the release 1.1 run
    :header-rows: 1
 
    * - Clock
@@ -420,57 +422,57 @@ registers of that clock, which is where the port budgets count from.
    * - ``core_clk``
      - slow
      - 23,805
-     - 2.854
-     - 3.792
-     - 3.190
+     - 2.856
+     - 4.030
+     - 3.527
    * - ``core_clk``
      - fast
      - 23,805
-     - 1.197
-     - 1.630
-     - 1.357
+     - 1.250
+     - 1.698
+     - 1.508
    * - ``fabric_clk``
      - slow
      - 141
-     - 1.601
-     - 2.045
-     - 1.725
+     - 2.064
+     - 2.467
+     - 2.249
    * - ``fabric_clk``
      - fast
      - 141
-     - 0.662
-     - 0.838
-     - 0.714
+     - 0.872
+     - 1.031
+     - 0.947
    * - ``lane0_clk``
      - slow / fast
      - 85
-     - 1.580 / 0.665
-     - 2.101 / 0.885
+     - 1.608 / 0.683
+     - 2.108 / 0.890
      -
    * - ``lane1_clk``
      - slow / fast
      - 85
-     - 1.580 / 0.665
-     - 2.101 / 0.885
+     - 1.608 / 0.683
+     - 2.108 / 0.890
      -
    * - ``lane2_clk``
      - slow / fast
      - 85
-     - 1.584 / 0.666
-     - 2.105 / 0.886
+     - 1.612 / 0.684
+     - 2.112 / 0.891
      -
    * - ``lane3_clk``
      - slow / fast
      - 85
-     - 1.581 / 0.665
-     - 2.102 / 0.885
+     - 1.608 / 0.683
+     - 2.109 / 0.890
      -
    * - test clock, on all six ports (``shift``)
      - slow / fast
      -
      -
      -
-     - 3.175 / 1.351
+     - 3.514 / 1.503
 
 The chip balances its trees against the last column. The packet buffer's
 stream registers must be clocked at the block's ``core_clk`` pin plus the
@@ -711,105 +713,52 @@ corner, and are estimates.
 What is not signed off
 ----------------------
 
-Every miss of the sign-off stands in its pending list with its figure. The
-top's figures below come from its full sign-off on this build, which agreed
-with the earlier run of its slack, clocks, electrical and antenna checks.
+Both levels give SIGNOFF PASS, in ``make signoff`` and with the release
+bars (``signoff run --release``). The block's own clock check fails, and
+its miss stands in the pending list with its figure.
 
-.. list-table:: Verdicts, the closure run (release 1.0)
+.. list-table:: Verdicts, the release 1.1 run
    :header-rows: 1
 
    * - Level
      - Verdict
      - Checks open
    * - ``brx_lane``
-     - ``SIGNOFF OPEN``, 27 passed
-     - electrical
+     - ``SIGNOFF PASS``, 28 passed (29 with ``--release``)
+     - none
    * - ``brx_top``
-     - ``SIGNOFF OPEN``, 26 passed
-     - slack, electrical, and levels (the partition is open)
+     - ``SIGNOFF PASS``, 29 passed (30 with ``--release``)
+     - none
    * - own checks
-     - 6 of 9 passed
-     - clock trees, flat timing, IR drop
+     - 8 of 9 passed
+     - clock trees
 
-The pre-run's antenna and clocks checks failed only on pending rows under
-which nothing failed any more, and those rows have since been removed from
-the pending list.
-
-.. list-table:: Open misses, the closure run (release 1.0)
+.. list-table:: Open misses, the release 1.1 run
    :header-rows: 1
 
    * - Level
      - Check
      - Figure
      - Limit
-   * - ``brx_lane``
-     - capacitance, slow, both modes
-     - 1 pin at 319.5 fF (``u_store.g_bank_register[0].value[5]_reg/Q``)
-     - 300 fF
-   * - ``brx_lane``
-     - slew, slow and typical, both modes
-     - 4 pins slow and 1 typical at the descriptor RAM's data inputs, worst
-       ``u_desc.u_macro/A_DIN[22]`` at 1.027 ns slow and 0.599 ns typical
-     - 0.595 ns slow, 0.476 ns typical
-   * - ``brx_top``
-     - setup, slow, ``func``
-     - -0.339 ns, 3 of 28,062 endpoints (clock-gate enables)
-     - 0 ns
-   * - ``brx_top``
-     - output hold in ``shift`` (``scan_out[23]``)
-     - -0.005 ns fast
-     - 0 ns
-   * - ``brx_top``
-     - fanout, both modes, every corner
-     - 20 pins, worst 14 loads
-       (``clkbuf_0_u_engine0.group_context[3].held_clk/X``)
-     - 8
-   * - ``brx_top``
-     - levels
-     - the partition's sign-off is open
-     -
    * - own check
      - clock trees, flat, slow (``core_clk``)
-     - skew 0.938 ns (insertion 3.792 ns passes)
+     - skew 1.174 ns (insertion 4.030 ns passes), earliest 2.856 ns at
+       ``u_lane3/u_eb.u_sram.u_macro/B_CLK`` (early edge), latest 4.030 ns
+       at ``u_engine0.group_context[5].word[22]_reg``
      - 0.8 ns
    * - own check
-     - clock trees, slow (``lane0_clk`` to ``lane3_clk``)
-     - skew 0.521 ns to 0.522 ns flat, 0.520 ns in the partition alone
+     - clock trees, flat, slow (``lane0_clk`` to ``lane3_clk``)
+     - skew 0.500 ns to 0.501 ns flat, 0.500 ns and passing in the
+       partition alone
      - 0.5 ns
-   * - own check
-     - flat timing, setup, slow, ``func``
-     - -0.339 ns, 3 endpoints (clock-gate enables)
-     - 0 ns
-   * - own check
-     - flat timing, output hold in ``shift`` (``scan_out[23]``)
-     - -0.015 ns slow, -0.024 ns fast
-     - 0 ns
-   * - own check
-     - IR drop, ``brx_top``
-     - VDD 1.849% (22.19 mV), VSS 2.046% (24.55 mV)
-     - 1.5% in each level
 
-The partition's slew and capacitance misses are on nets that the last
-reroute of its ECO lengthened after the repair. A repair on the rerouted
-wires needs one more route, which loses the router's minimum-area patches.
-
-The setup miss is at clock-gate enables in the window logic (worst
-``u_seq_window.held_valid[0]`` to ``g_group[4].u_expected_gate``). The
-routed enable net reaches the gate with a slow slew, which raises its setup
-time, and the gate is clocked well before the launching register. The
-fanout misses are at the root buffers of the AAL5 engines' gated context
-clocks, which the flow's fanout split does not reach. The skew misses of
-the core and lane trees and the top's IR drop have not been diagnosed yet.
-
-In ``shift`` the one test clock reaches the fabric registers through the
-fabric tree and the core registers through the later core tree. The port
-skew passes in the pre-run, but with almost no margin at the slow corner.
-The fabric chain's end (``scan_out[23]``) was padded on the estimate and
-came out just short of its output hold on the routed wires.
-
-The lane input nets now run from their pins to the lane port row under
-each partition, and the pre-run's antenna check found no violation on any
-net that it could weigh.
+The skew figures run from the earliest early arrival to the latest late
+one, so the 5% derates add about 0.3 ns to the spread of the late arrivals
+(0.873 ns for the core clock). The core tree's earliest sinks are a
+partition's SRAMs, which the tree builder clocks ahead of the registers, and
+its latest are the AAL5 engines' context registers behind their gates. The
+fast corner passes every clock. No timing check fails on these trees: flat
+timing passes in both modes at both corners.
 
 These were not run or not checked:
 

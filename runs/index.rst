@@ -220,3 +220,43 @@ did not produce the figure.
      - 0
      - 1,598,900
      - :doc:`2026-12-23-closure-signoff`
+   * - second closure run
+     - ``brx_lane``
+     - sign-off (e602a7a)
+     - 0.961
+     - 0
+     - 0.039
+     - 0
+     - 0
+     - 344,624
+     - :doc:`2026-12-23-round2-signoff`
+   * - second closure run, ECO stage run again
+     - ``brx_top``
+     - sign-off (7b71a8c)
+     - 0.129
+     - 0
+     - 0.036
+     - 0
+     - 0
+     - 1,747,093
+     - :doc:`2026-12-23-round2-signoff`
+   * - release 1.1
+     - ``brx_lane``
+     - sign-off (a1cf85a)
+     - 0.961
+     - 0
+     - 0.039
+     - 0
+     - 0
+     - 344,624
+     - :doc:`2026-12-23-release-1.1`
+   * - release 1.1
+     - ``brx_top``
+     - sign-off (a1cf85a)
+     - 0.187
+     - 0
+     - 0.036
+     - 0
+     - 0
+     - 1,747,115
+     - :doc:`2026-12-23-release-1.1`
