@@ -1018,7 +1018,10 @@ the gate's enable path. The flow delays each gate with buffers ahead of its
 clock pin as long as its latest register stays before the mean arrival of
 its clock's registers, so the padding that its leaves would get goes ahead
 of the gate and the mean does not move. Free registers that arrive more than
-0.2 ns before the clock's 98th percentile get a buffer on their leaf net. A
+0.2 ns before the clock's 98th percentile get a buffer on their leaf net.
+In the partition the SRAM clock pins are padded in the same way, because the
+tree builder's macro branch reached them 0.2 to 0.3 ns ahead of the
+registers, and their early edge was the earliest arrival of the flat tree. A
 gated net that the tree builder leaves unbuilt can hold a hundred sinks, so
 the buffers that split it by location are grouped again, eight to a buffer,
 until no clock net drives more than eight pins.
@@ -1046,8 +1049,8 @@ Lane
 
 SRAM hold
    SRAM inputs need about 0.85 ns of hold at the slow corner. Hold repair
-   pads them, and a bank may instead be clocked early where the skew limit
-   allows it.
+   pads them. The SRAMs are clocked inside the registers' window, not early,
+   because an early SRAM sets the flat tree's skew.
 
 Power grid
 ----------

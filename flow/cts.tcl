@@ -269,11 +269,25 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
+# SRAM clock pins of a clock, which the tree builder reaches on its own macro branch
+proc macro_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */*CLK] {
+    if {[get_property $pin direction] ne "input" || ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[lsearch [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # The tree builder balances gated branches against free ones only coarsely. Registers that the
 # tree reaches early get a buffer ahead of them on their leaf net, a round at a time, until each
 # clock's registers arrive within CTS_SKEW_WINDOW of its 98th percentile at the slow corner. A
-# few late registers would otherwise delay all the rest. Clock gates and SRAMs on the same net
-# stay where they are.
+# few late registers would otherwise delay all the rest. Clock gates on the same net stay where
+# they are, and SRAM clock pins are padded alike only with CTS_SKEW_MACROS.
 for {set round 0} {$round < 4} {incr round} {
   set inserted 0
   dict for {clock pairs} [register_arrivals] {
@@ -289,6 +303,14 @@ for {set round 0} {$round < 4} {incr round} {
       foreach group [location_groups $pins] {
         buffer_group $group clock_skew
         incr inserted
+      }
+    }
+    if {[info exists ::env(CTS_SKEW_MACROS)] && $::env(CTS_SKEW_MACROS)} {
+      foreach pin [macro_clock_pins $clock] {
+        if {[get_property $pin arrival_max_rise] < $reference - $::env(CTS_SKEW_WINDOW)} {
+          buffer_group [list $pin] clock_skew
+          incr inserted
+        }
       }
     }
   }

@@ -59,6 +59,9 @@ CTS_BUFFER_DISTANCE = 300
 # Early registers are padded to within 0.2 ns of the 98th percentile on the estimate. At 0.3 ns
 # the routed lane clock spread 0.355 ns and, with the 5% early derate, missed its 0.5 ns skew.
 CTS_SKEW_WINDOW = 0.2
+# The macro branch reached the SRAMs 0.2 to 0.3 ns ahead of the registers, which set the flat
+# tree's earliest arrival, so their clock pins are padded into the window too.
+CTS_SKEW_MACROS = 1
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
 # shift mode clocks both trees from one pin, so the lane tree is brought within 1 ns of the core
