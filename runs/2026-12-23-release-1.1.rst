@@ -10,10 +10,11 @@ What was run
 ------------
 
 ``make signoff THREADS=8`` on a clean clone of a1cf85a, started at 15:29.
-When the top's GDS was written, ``signoff run --release`` of each level and
-``make handoff THREADS=4`` were started on the same build, each with its own
-output folder, while ``make signoff`` went on with the top's sign-off and
-the own checks.
+The partition's ``signoff run --release`` was started on the same build
+once its sign-off had passed, and the top's, with ``make handoff
+THREADS=4``, once the top's GDS was written. Each had its own output folder,
+and ``make signoff`` went on meanwhile with the top's sign-off and the own
+checks.
 
 .. list-table::
    :header-rows: 1
