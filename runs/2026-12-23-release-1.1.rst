@@ -195,3 +195,5 @@ What failed or is open
   sign-off in ``make signoff``, so the times of those three overlap.
 - CI's early check of the top still runs without a timing view of the
   partition (README, Building and checking).
+- CI (``.ci/run``) passed on a clean clone of 23387b4 with an empty HOME in
+  19 min 1 s on an otherwise idle machine, close to its 20-minute aim.
