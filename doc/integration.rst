@@ -9,12 +9,11 @@ buffer and its south edge toward the transceiver pads.
 Both levels are signed off by the sign-off command, and one of the block's
 own checks (the clock trees) fails (see What is not signed off). Each figure
 stands in one table whose title names its run. The IR drop, clock and
-verdict tables come from the release 1.1 run, a full rebuild of commit
-a1cf85a. The outline, pin, supply and scan tables come from the closure run
+verdict tables come from the release 1.2 run, a full rebuild of commit
+f66874f. The outline, pin, supply and scan tables come from the closure run
 (release 1.0), a full rebuild of commit 1c120c1 whose flow inputs are those
 of e8e5314. The floorplan, power grid and scan scripts have not changed
-since, and the release 1.1 run placed the same pins and chains. Limits and
-constraints are not run figures and carry no run.
+since. Limits and constraints are not run figures and carry no run.
 
 Views
 -----
@@ -310,7 +309,7 @@ transitions a cycle. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 
-.. list-table:: Static IR drop at 1.20 V, the release 1.1 run
+.. list-table:: Static IR drop at 1.20 V, the release 1.2 run
    :header-rows: 1
 
    * - Rail and analysis
@@ -320,27 +319,27 @@ comparison only.
      - Block share
      - Left to the chip
    * - VDD, IR-drop check
-     - 408.3 mW (216.0 mW in the top's cells, 48.1 mW in each partition)
+     - 400.7 mW (208.3 mW in the top's cells, 48.1 mW in each partition)
      - 0.603% (7.24 mV)
-     - 1.124% (13.49 mV)
-     - 1.727%
-     - 1.273%
+     - 0.468% (5.62 mV)
+     - 1.071%
+     - 1.929%
    * - VSS, IR-drop check
      - as for VDD
-     - 0.340% (4.08 mV)
-     - 0.574% (6.89 mV)
-     - 0.914%
-     - 2.086%
+     - 0.338% (4.06 mV)
+     - 0.879% (10.55 mV)
+     - 1.217%
+     - 1.783%
    * - VDD, sign-off
-     - the workload, 61.31 mW in all (8.74 mW in each partition)
-     - 0.055% (0.66 mV)
-     - 0.119% (1.42 mV)
+     - the workload, 59.85 mW in all (8.76 mW in each partition)
+     - 0.052% (0.63 mV)
+     - 0.087% (1.04 mV)
      -
      -
    * - VSS, sign-off
      - as for VDD
-     - 0.067% (0.81 mV)
-     - 0.114% (1.37 mV)
+     - 0.070% (0.84 mV)
+     - 0.124% (1.49 mV)
      -
      -
 
@@ -355,7 +354,7 @@ block's figures. The table below estimates it from the layout's sizes, with
 TopMetal2 at 0.0145 ohm per square, for straps fed only at both ends under
 an even load. No analysis with the supply at the strap ends has been run.
 
-.. list-table:: Drop along end-fed straps, estimate, the release 1.1 run
+.. list-table:: Drop along end-fed straps, estimate, the release 1.2 run
    :header-rows: 1
 
    * - Item
@@ -365,9 +364,9 @@ an even load. No analysis with the supply at the strap ends has been run.
    * - the 30 straps and two ring sides of VDD in parallel, end to end
      - 0.9 ohm
    * - drop at the middle of the die at the IR-drop check's power
-     - 38 mV (3.2%)
+     - 38 mV (3.1%)
    * - drop at the middle of the die at the workload's power
-     - about 6 mV (0.48%), scaled from the line above to 61.31 mW
+     - about 6 mV (0.47%), scaled from the line above to 59.85 mW
 
 Clocks
 ------
@@ -410,7 +409,7 @@ cell (``sg13g2_buf_4``) and the 5% derates, from the block's own flat clock
 check. The last column is the sign-off's mean arrival over the top's port
 registers of that clock, which is where the port budgets count from.
 
-.. list-table:: Clock insertion, the release 1.1 run
+.. list-table:: Clock insertion, the release 1.2 run
    :header-rows: 1
 
    * - Clock
@@ -422,57 +421,57 @@ registers of that clock, which is where the port budgets count from.
    * - ``core_clk``
      - slow
      - 23,805
-     - 2.856
-     - 4.030
-     - 3.527
+     - 3.018
+     - 4.080
+     - 3.433
    * - ``core_clk``
      - fast
      - 23,805
-     - 1.250
-     - 1.698
-     - 1.508
+     - 1.293
+     - 1.706
+     - 1.468
    * - ``fabric_clk``
      - slow
      - 141
-     - 2.064
-     - 2.467
-     - 2.249
+     - 2.038
+     - 2.446
+     - 2.239
    * - ``fabric_clk``
      - fast
      - 141
-     - 0.872
-     - 1.031
-     - 0.947
+     - 0.866
+     - 1.027
+     - 0.946
    * - ``lane0_clk``
      - slow / fast
      - 85
-     - 1.608 / 0.683
-     - 2.108 / 0.890
+     - 1.699 / 0.713
+     - 2.089 / 0.882
      -
    * - ``lane1_clk``
      - slow / fast
      - 85
-     - 1.608 / 0.683
-     - 2.108 / 0.890
+     - 1.700 / 0.713
+     - 2.089 / 0.882
      -
    * - ``lane2_clk``
      - slow / fast
      - 85
-     - 1.612 / 0.684
-     - 2.112 / 0.891
+     - 1.703 / 0.714
+     - 2.093 / 0.883
      -
    * - ``lane3_clk``
      - slow / fast
      - 85
-     - 1.608 / 0.683
-     - 2.109 / 0.890
+     - 1.700 / 0.713
+     - 2.089 / 0.882
      -
    * - test clock, on all six ports (``shift``)
      - slow / fast
      -
      -
      -
-     - 3.514 / 1.503
+     - 3.421 / 1.463
 
 The chip balances its trees against the last column. The packet buffer's
 stream registers must be clocked at the block's ``core_clk`` pin plus the
@@ -717,7 +716,7 @@ Both levels give SIGNOFF PASS, in ``make signoff`` and with the release
 bars (``signoff run --release``). The block's own clock check fails, and
 its miss stands in the pending list with its figure.
 
-.. list-table:: Verdicts, the release 1.1 run
+.. list-table:: Verdicts, the release 1.2 run
    :header-rows: 1
 
    * - Level
@@ -733,7 +732,7 @@ its miss stands in the pending list with its figure.
      - 8 of 9 passed
      - clock trees
 
-.. list-table:: Open misses, the release 1.1 run
+.. list-table:: Open misses, the release 1.2 run
    :header-rows: 1
 
    * - Level
@@ -742,23 +741,18 @@ its miss stands in the pending list with its figure.
      - Limit
    * - own check
      - clock trees, flat, slow (``core_clk``)
-     - skew 1.174 ns (insertion 4.030 ns passes), earliest 2.856 ns at
-       ``u_lane3/u_eb.u_sram.u_macro/B_CLK`` (early edge), latest 4.030 ns
-       at ``u_engine0.group_context[5].word[22]_reg``
+     - skew 1.062 ns (insertion 4.080 ns passes), earliest 3.018 ns at
+       ``u_lane0/u_eb.read_count[2]_reg`` (early edge), latest 4.080 ns
+       at ``u_engine0.previous_word[58]_reg``
      - 0.8 ns
-   * - own check
-     - clock trees, flat, slow (``lane0_clk`` to ``lane3_clk``)
-     - skew 0.500 ns to 0.501 ns flat, 0.500 ns and passing in the
-       partition alone
-     - 0.5 ns
 
-The skew figures run from the earliest early arrival to the latest late
+The skew figure runs from the earliest early arrival to the latest late
 one, so the 5% derates add about 0.3 ns to the spread of the late arrivals
-(0.873 ns for the core clock). The core tree's earliest sinks are a
-partition's SRAMs, which the tree builder clocks ahead of the registers, and
-its latest are the AAL5 engines' context registers behind their gates. The
-fast corner passes every clock. No timing check fails on these trees: flat
-timing passes in both modes at both corners.
+(0.745 ns). The partitions' registers arrive ahead of the top's, and the
+top's latest registers are AAL5 engine 0's previous word and context
+registers behind their gates. The lane and fabric trees pass, and so does
+the fast corner. No timing check fails on the core tree: flat timing passes
+in both modes at both corners.
 
 These were not run or not checked:
 

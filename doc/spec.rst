@@ -1312,8 +1312,9 @@ catch 26 of 30 drawn mutants and 19 of 20 in control logic at the top, and
 27 of 30 and 19 of 20 at the partition, and the partition's full sign-off at
 dca4603 (RTL of ad62277) drew the same partition survivors. The survivors
 were each reproduced in a copy of the RTL and are left with these reasons.
-The sign-off of the release 1.1 run drew no other survivor: 28 of 30 and 19
-of 20 in control logic at the partition, 26 of 30 and 20 of 20 at the top.
+The sign-offs of the release 1.1 and release 1.2 runs drew no other
+survivor: 28 of 30 and 19 of 20 in control logic at the partition, 26 of 30
+and 20 of 20 at the top.
 
 .. list-table::
    :header-rows: 1

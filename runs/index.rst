@@ -260,3 +260,23 @@ did not produce the figure.
      - 0
      - 1,747,115
      - :doc:`2026-12-23-release-1.1`
+   * - release 1.2
+     - ``brx_lane``
+     - sign-off (f66874f)
+     - 1.270
+     - 0
+     - 0.065
+     - 0
+     - 0
+     - 345,425
+     - :doc:`2026-12-23-release-1.2`
+   * - release 1.2
+     - ``brx_top``
+     - sign-off (f66874f)
+     - 0.205
+     - 0
+     - 0.037
+     - 0
+     - 0
+     - 1,717,972
+     - :doc:`2026-12-23-release-1.2`

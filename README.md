@@ -14,48 +14,48 @@ The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`).
 
-![brx_top routed (release 1.1 run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
+![brx_top routed (release 1.2 run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
 
 ## Targets and results
 
-Figures come from the release 1.1 run, recorded in
-`runs/2026-12-23-release-1.1.rst` (release 1.1), unless the row names another run.
+Figures come from the release 1.2 run, recorded in
+`runs/2026-12-23-release-1.2.rst` (release 1.2), unless the row names another run.
 Timing is extracted, with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +0.961 / +0.187 ns | release 1.1 |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.039 / +0.036 ns | release 1.1 |
-| Output hold in shift, fast (top) | 0 ns | met (shift hold +0.036 ns) | release 1.1 |
-| Core clock insertion, flat, slow | 5.1 ns | 4.030 ns | release 1.1, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 1.174 ns (best 0.938 ns, closure) | release 1.1, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.112 / 0.501 ns | release 1.1, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.467 / 0.404 ns | release 1.1, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 62 / 61 ps | release 1.1 |
-| Port skew in shift, slow (partition / top) | 1.5 ns | 0.231 / 1.341 ns | closure / release 1.1 |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 1.034 / 1.043 ns | release 1.1, check-gray |
-| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | release 1.1, check-latency |
-| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | release 1.1 (bench) |
-| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | release 1.1 (bench) |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +1.270 / +0.205 ns | release 1.2 |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.065 / +0.037 ns | release 1.2 |
+| Output hold in shift, fast (top) | 0 ns | met (shift hold +0.037 ns) | release 1.2 |
+| Core clock insertion, flat, slow | 5.1 ns | 4.080 ns | release 1.2, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 1.062 ns (best 0.938 ns, closure) | release 1.2, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.093 / 0.390 ns | release 1.2, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.446 / 0.408 ns | release 1.2, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 61 / 61 ps | release 1.2 |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.200 / 1.276 ns | release 1.2 |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.944 / 0.990 ns | release 1.2, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | release 1.2, check-latency |
+| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | release 1.2 (bench) |
+| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | release 1.2 (bench) |
 | Differential delay per group at 25 Mb/s | 1 ms | 59 cells in flight against 128 window slots, by the budget in `doc/spec.rst` (Buffering); no bench run applies 1 ms at 25 Mb/s | - |
-| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,053 / 48,633 / 100,809 | release 1.1 |
-| Cells, placed and routed (partition / top) | - | 19,452 / 88,045 | release 1.1 |
-| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | release 1.1 (sign-off `macros`) |
-| Partition utilization, routed | 56% | 55.7% | release 1.1, check-outline |
-| Channels between partitions | 40 um | 39.84 um | release 1.1, check-outline |
-| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | release 1.1, check-outline |
-| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | release 1.1 |
-| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.603% / 1.124% / 1.727% | release 1.1, check-ir |
-| Power on the workload run (top, partitions included) | - | 61.31 mW (partition 8.74 mW) | release 1.1 |
-| Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | release 1.1 |
-| Line / branch coverage, top | 90% / 90% | 99.42% / 98.55% | release 1.1 |
-| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | release 1.1 |
-| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | release 1.1, check-scan |
-| Control outputs unknown after reset | none | none | release 1.1, check-xprop |
-| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | release 1.1 |
-| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | release 1.1 |
-| Antenna (partition / top) | clean | clean / clean | release 1.1 |
-| DRC / LVS (partition / top) | clean | clean / clean | release 1.1 |
+| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,053 / 48,633 / 100,809 | release 1.2 |
+| Cells, placed and routed (partition / top) | - | 19,498 / 86,073 | release 1.2 |
+| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | release 1.2 (sign-off `macros`) |
+| Partition utilization, routed | 56% | 55.8% | release 1.2, check-outline |
+| Channels between partitions | 40 um | 39.84 um | release 1.2, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | release 1.2, check-outline |
+| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | release 1.2 |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.603% / 0.879% / 1.217% | release 1.2, check-ir |
+| Power on the workload run (top, partitions included) | - | 59.85 mW (partition 8.76 mW) | release 1.2 |
+| Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | release 1.2 |
+| Line / branch coverage, top | 90% / 90% | 99.42% / 98.55% | release 1.2 |
+| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | release 1.2 |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | release 1.2, check-scan |
+| Control outputs unknown after reset | none | none | release 1.2, check-xprop |
+| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | release 1.2 |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | release 1.2 |
+| Antenna (partition / top) | clean | clean / clean | release 1.2 |
+| DRC / LVS (partition / top) | clean | clean / clean | release 1.2 |
 
 The block has about 101,000 synthesized cells against the requirements'
 estimate of about 70,000, because the top has 48,633 against the 18,000
@@ -67,11 +67,14 @@ contexts each took more than estimated.
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`. Its design, constraints and flow
-are those of a1cf85a, which one `make signoff` built from a clean checkout
-into an empty build folder in 3 h 59 min (`runs/2026-12-23-release-1.1.rst`),
-and it adds only that run's records and documents. Release 1.0 (`v1.0`) was not signed
-off.
+Release 1.2 is the commit tagged `v1.2`. Its design, constraints and flow
+are those of 23387b4 (release 1.1 with the partition's SRAM clock pins
+padded into its skew window), which one `make signoff` built from a clean
+checkout of f66874f into an empty build folder in 5 h 09 min
+(`runs/2026-12-23-release-1.2.rst`), and it adds only that run's records
+and documents. Release 1.1 (`v1.1`) gave SIGNOFF PASS at both levels with
+the flat core and lane clock misses open, and release 1.0 (`v1.0`) did not
+pass sign-off.
 
 | Level or check | Verdict |
 |---|---|
@@ -79,30 +82,30 @@ off.
 | `brx_top` sign-off | SIGNOFF PASS, 29 checks passed; with `--release`, 30 passed |
 | Own checks | 8 of 9 pass (latency, four-state reset, scan at both levels, Gray buses, flat timing, IR drop, outline); clocks fails |
 
-What is open (in `signoff/pending`):
+The block is therefore not fully signed off. One miss is open (in
+`signoff/pending`):
 
-- Flat core clock skew 1.174 ns against 0.8 ns (insertion 4.030 ns, met).
-  The earliest sink is a partition's elastic buffer SRAM on the early edge
-  (2.856 ns), the latest an AAL5 engine's context register (4.030 ns). Three
+- Flat core clock skew 1.062 ns against 0.8 ns (insertion 4.080 ns, met).
+  The earliest sink is a partition register on the early edge (3.018 ns),
+  the latest an AAL5 engine's gated register (4.080 ns), and the 5% derates
+  add 0.317 ns to the 0.745 ns spread of the late arrivals. Three
   different attempts have not closed it: the closure run's trunk and
   clock-gate changes (0.938 ns, the best figure), the second closure run's
   regrouped fanout split and 0.2 ns window (1.167 ns), and padding the
-  partition's SRAM clock pins into the window (1.024 ns with the trial's
-  partition inside the second closure run's top,
-  `runs/2026-12-23-partition-sram-clocks-trial.rst`). What remains is in
-  the top's own tree: the routed wires move its branches away from the
-  balance set on placement estimates, and the engines' gated context clocks
-  are the latest.
-- Lane clock skew in the flat top, 0.500 to 0.501 ns against 0.5 ns. The
-  SRAM padding trial brings it to 0.389 ns. That change is on the main
-  branch after 1.1 and has not yet been through a full `make signoff`, so
-  the figures above are those of 1.1.
+  partition's SRAM clock pins into the window (1.062 ns, this release). What
+  remains is in the top's tree: engine 0's gated registers form a tail
+  0.35 ns above the top's 98th percentile, and the partitions' registers
+  arrive ahead of the top's, since the tree stage does not pad the
+  partition pins into its window.
+
+The lane clock trees, which missed by 1 ps in release 1.1, pass at
+0.389 to 0.390 ns.
 
 ## Hand-off
 
 `make handoff`, run on the sign-off build, writes each level's views and
 reports to `build/handoff/LEVEL/`. The files below came from the build of
-the release 1.1 run (`runs/2026-12-23-release-1.1.rst` has excerpts of the
+the release 1.2 run (`runs/2026-12-23-release-1.2.rst` has excerpts of the
 reports).
 
 | View or report | `brx_lane` | `brx_top` |
