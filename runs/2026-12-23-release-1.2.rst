@@ -40,7 +40,7 @@ checks.
    * - top ``--release`` (6 threads), first
      - 38 min 22 s, failed on ``record`` (see below)
    * - top ``--release``, again after the run's ``--record``
-     - @RELEASE2@
+     - 27 min 44 s (10 threads), beside the own checks
    * - ``make handoff``
      - 22 min 47 s
 
@@ -63,7 +63,7 @@ Sign-off
     SIGNOFF PASS brx_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults      (--release)
     SIGNOFF FAIL brx_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults      (--release, first)
             fail power_mw: 59.854, recorded as 61.31 (within 1.23)
-    @TOPRELEASE@
+    SIGNOFF PASS brx_top: 30 passed; not applicable: lock, frozen, rebuilt, faults      (--release, second)
 
 The top's first ``--release`` run started when the GDS was written, before
 the top's sign-off in ``make signoff`` had written this run's figures into
