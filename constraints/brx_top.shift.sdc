@@ -38,13 +38,15 @@ set_output_delay {*}$scan_outside -max 20.0 $held_outputs
 
 # register bridge between the fabric tree and the later core tree
 set fabric_side [get_cells {u_csr_bridge.request_fabric_reg u_csr_bridge.request_tag_reg u_csr_bridge.held_* u_csr_bridge.fabric_released_reg}]
-set core_capture [get_cells {u_csr_bridge.u_request_sync.stage1_reg u_csr_bridge.access_*_core* u_csr_bridge.access_tag_reg u_csr_bridge.u_fabric_reset_sync.stage1_reg}]
+set core_capture [get_pins {u_csr_bridge.u_request_sync.stage1_reg/D u_csr_bridge.access_*_core*/D u_csr_bridge.access_tag_reg/D u_csr_bridge.u_fabric_reset_sync.stage1_reg/D}]
 set core_side [get_cells {u_csr_bridge.ack_core_reg u_csr_bridge.ack_tag_reg u_csr_bridge.ack_rdata*}]
-set fabric_capture [get_cells {u_csr_bridge.u_ack_sync.stage1_reg u_csr_bridge.access_rdata* u_csr_bridge.fabric_state* u_csr_bridge.request_fabric_reg u_csr_bridge.access_done_reg u_csr_bridge.access_error_reg}]
+set fabric_capture [get_pins {u_csr_bridge.u_ack_sync.stage1_reg/D u_csr_bridge.access_rdata*/D u_csr_bridge.fabric_state*/D u_csr_bridge.request_fabric_reg/D u_csr_bridge.access_done_reg/D u_csr_bridge.access_error_reg/D}]
 # The request and its held address, data and tag, and the fabric reset register, reach flops that
 # take their scan input while scan_en is high, so their D paths are never captured and have no
-# hold check. check-scan shifts every chain of the final netlists with these flops on them and
-# fails on any bit taken from D. Bounded as in func.
+# hold check. The exceptions end on the D pins only, so that a chain that passes between the
+# two halves of the bridge keeps its hold check on the scan input. check-scan shifts every chain
+# of the final netlists with these flops on them and fails on any bit taken from D. Bounded as
+# in func.
 set_max_delay 5.0 -ignore_clock_latency -from $fabric_side -to $core_capture
 set_false_path -hold -from $fabric_side -to $core_capture
 # the acknowledge and its held read data and tag reach flops that take their scan input, as above
