@@ -1,4 +1,4 @@
-# the project's own simulation checks: latency, four-state reset, scan shift
+# the project's own simulation checks: latency, four-state reset, scan shift, differential delay
 
 SIM_BUILD = $(BUILD)/simchecks
 SIM_THREADS ?= 3
@@ -12,7 +12,11 @@ SIM_SRAM_MODELS = $(addprefix $(SIM_SRAM_DIR)/,RM_IHPSG13_1P_core_behavioral_bm_
 # a run passes only with a zero exit status and its PASS line
 sim_verdict = status=$$?; cat $(1); [ $$status -eq 0 ] && grep -q '^PASS' $(1)
 
-.PHONY: check-latency check-xprop check-scan sim-checks
+# a bench run also fails on any error line, and a time-out exits with 124
+bench_verdict = status=$$?; cat $(1); echo "exit status $$status"; [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1) \
+  && ! grep -q -e '^BENCH ERROR' -e '^BENCH FAIL' -e '%Error' -e '%Fatal' $(1)
+
+.PHONY: check-latency check-xprop check-scan check-diffdelay sim-checks
 
 # in-order latency on the RTL, lane 0 alone with tready high
 LATENCY_LIMIT ?= 20
@@ -47,4 +51,19 @@ check-scan:
 	python3 tests/scan/scan_check.py --level $(SCAN_LEVEL) $(addprefix --netlist ,$(SCAN_NETLISTS)) \
 	  --out $(SIM_BUILD)/scan/$(SCAN_LEVEL) --threads $(SIM_THREADS)
 
-sim-checks: check-latency check-xprop check-scan
+# The bench's differential-delay run simulates about 5 ms, far past the bench's
+# budget for the runs that sign-off and the mutant draws repeat, so it runs here.
+SIM_BENCH = tb/brx_tb_pkg.sv tb/brx_ahb_master.sv tb/brx_lane_driver.sv tb/brx_stream_monitor.sv tb/brx_tb.sv
+DIFFDELAY_SECONDS ?= 900
+
+check-diffdelay:
+	rm -rf $(SIM_BUILD)/diffdelay
+	mkdir -p $(SIM_BUILD)/diffdelay
+	verilator --binary --timing -j $(SIM_THREADS) --top-module brx_tb -DFUNCTIONAL --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH -Wno-TIMESCALEMOD \
+	  --Mdir $(SIM_BUILD)/diffdelay/obj tests/cells/sg13g2_slgcp_1.v $(SIM_SRAM_MODELS) $(SIM_RTL) \
+	  $(SIM_BENCH) > $(SIM_BUILD)/diffdelay/build.log 2>&1 || { tail -n 20 $(SIM_BUILD)/diffdelay/build.log; exit 1; }
+	timeout $(DIFFDELAY_SECONDS) $(SIM_BUILD)/diffdelay/obj/Vbrx_tb +test=diffdelay > $(SIM_BUILD)/diffdelay/run.log 2>&1; \
+	  $(call bench_verdict,$(SIM_BUILD)/diffdelay/run.log)
+
+sim-checks: check-latency check-xprop check-scan check-diffdelay

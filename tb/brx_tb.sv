@@ -3887,6 +3887,165 @@ module brx_tb;
     $display("sweep: resets done at %0.1f us", $realtime / 1000.0);
   endtask
 
+  // differential delay: one group at 25 Mb/s on a pair of lane 0 and a pair
+  // of lane 2, whose cells arrive late by a fixed delay
+
+  localparam int DELAY_GROUP = 6;
+  localparam int EARLY_LANE = 0;
+  localparam int EARLY_PAIR = 1;
+  localparam int LATE_LANE = 2;
+  localparam int LATE_PAIR = 5;
+  localparam int DELAY_TICKS = 44;
+
+  // One cell leaves on each pair at the same time, two cells per 33.92 us
+  // (25 Mb/s), so each head's reference cell arrives a whole delay before it.
+  localparam real DELAY_TICK_NS = 2.0 * 53.0 * 8.0 * 1000.0 / 25.0;
+
+  // every frame has an even number of cells and starts on the late pair, and
+  // every cell starts with its SID tag
+  function automatic void delay_frames(inout brx_cell cells[$]);
+    while (cells.size() < 2 * DELAY_TICKS) begin
+      int count = 2 * $urandom_range(3, 1);
+      segment(DELAY_GROUP, 48 * (count - 1) + $urandom_range(40, 2), cells);
+    end
+  endfunction
+
+  function automatic int delay_sent(ref brx_cell cells[$], input int lane);
+    int count = 0;
+    foreach (cells[i])
+      if (cells[i].lane == lane && cells[i].sent)
+        count++;
+    return count;
+  endfunction
+
+  task automatic delay_phase(real delay_us);
+    brx_cell cells[$];
+    logic [31:0] value;
+    string name = $sformatf("diffdelay_%0d", int'(delay_us));
+    int engine = DELAY_GROUP % 2;
+    int held;
+    int span;
+    int delivered = 0;
+    int lost = 0;
+    int first_frame = group_rx[DELAY_GROUP].size();
+    int frames = 0;
+    int flagged = 0;
+    real start_ns;
+    real sample_us;
+    real wait_max = 0.0;
+    real loss_min = 1.0e9;
+    real loss_max = 0.0;
+    bit lose = delay_us > real'(timeout_us);
+
+    // a delay less than one 64 us unit above TIMEOUT can go either way
+    if (lose && delay_us < real'(timeout_us) + 66.0)
+      fail($sformatf("bench: a delay of %0.0f us is inside the loss timer's unit", delay_us));
+
+    reg_write(engine_reg(engine, ENGINE_MAX_DELAY), 0);
+    ahb_sync();
+
+    // schedule
+    delay_frames(cells);
+    start_ns = $realtime + 2000.0;
+    foreach (cells[i]) begin
+      real tick_ns = start_ns + real'(i / 2) * DELAY_TICK_NS;
+      if (i % 2 == 0) begin
+        place(cells[i], LATE_LANE, LATE_PAIR, tick_ns + delay_us * 1000.0);
+        if (lose) begin
+          cells[i].fate = FATE_LOST;
+          exp_late[DELAY_GROUP]++;
+        end
+      end else begin
+        place(cells[i], EARLY_LANE, EARLY_PAIR, tick_ns);
+      end
+    end
+
+    // window at its fullest, before the first late cell or the first loss
+    sample_us = ((delay_us < real'(timeout_us)) ? delay_us : real'(timeout_us)) - 8.0;
+    wait_until(start_ns + sample_us * 1000.0);
+    held = delay_sent(cells, EARLY_LANE);
+    span = (cells[2 * held - 1].sid - cells[0].sid + 4096) % 4096;
+    reg_read(lane_reg(EARLY_LANE, engine == 0 ? PAGES_HELD0 : PAGES_HELD1), value);
+    if (int'(value) != held)
+      fail($sformatf("%s: lane %0d holds %0d pages with %0d cells waiting", name, EARLY_LANE, value, held));
+    reg_read(group_reg(DELAY_GROUP, GROUP_STATE), value);
+    if (!value[17] || int'(value[11:0]) != cells[0].sid)
+      fail($sformatf("%s: GROUP_STATE %08x, expected cells waiting for SID %0d", name, value, cells[0].sid));
+
+    // all sent, then every frame out
+    wait_sent(cells[cells.size() - 2]);
+    wait_sent(cells[cells.size() - 1]);
+    wait_us(5.0);
+    wait_groups(1 << DELAY_GROUP, 100.0);
+
+    // each cell's wait, from its last byte at the lane to its first word out
+    foreach (cells[i]) begin
+      real word_ns = cell_word_ns(DELAY_GROUP, cells[i].sid);
+      real waited = (word_ns - cells[i].done_ns) / 1000.0;
+      if (cells[i].fate == FATE_LOST) begin
+        lost++;
+        if (word_ns >= 0.0)
+          fail($sformatf("%s: SID %0d was declared lost but reached the stream", name, cells[i].sid));
+        continue;
+      end
+      if (word_ns < 0.0) begin
+        fail($sformatf("%s: SID %0d not found on the stream", name, cells[i].sid));
+        continue;
+      end
+      delivered++;
+      if (waited > wait_max)
+        wait_max = waited;
+      if (i % 2 == 0)
+        continue;
+      if (lose) begin
+        if (waited < loss_min)
+          loss_min = waited;
+        if (waited > loss_max)
+          loss_max = waited;
+        if (waited < real'(timeout_us) - 1.0 || waited > real'(timeout_us) + 65.0)
+          fail($sformatf("%s: SID %0d left %0.1f us after it arrived, the SID before it declared lost outside %0d to %0d us",
+                         name, cells[i].sid, waited, timeout_us, timeout_us + 64));
+      end else if (waited < delay_us - 1.0 || waited > delay_us + 3.0) begin
+        fail($sformatf("%s: SID %0d left %0.1f us after it arrived, expected about %0.0f us behind its head",
+                       name, cells[i].sid, waited, delay_us));
+      end
+    end
+    for (int f = first_frame; f < group_rx[DELAY_GROUP].size(); f++) begin
+      frames++;
+      if (group_rx[DELAY_GROUP][f].tuser == 3'b111)
+        flagged++;
+    end
+    reg_read(engine_reg(engine, ENGINE_MAX_DELAY), value);
+    if (real'(value) < wait_max - 3.0 || real'(value) > wait_max + 3.0)
+      fail($sformatf("%s: ENGINE_MAX_DELAY %0d reads %0d us, the longest wait was %0.1f us", name, engine, value, wait_max));
+    check_all(1 << DELAY_GROUP);
+
+    $display("FIGURE %s_cells_sent %0d", name, cells.size());
+    $display("FIGURE %s_cells_delivered %0d", name, delivered);
+    $display("FIGURE %s_cells_lost %0d", name, lost);
+    $display("FIGURE %s_frames %0d", name, frames);
+    $display("FIGURE %s_frames_tuser_111 %0d", name, flagged);
+    $display("FIGURE %s_pages_held %0d", name, held);
+    $display("FIGURE %s_window_span %0d", name, span);
+    $display("FIGURE %s_max_wait_us %0.1f", name, wait_max);
+    $display("FIGURE %s_engine_max_delay_us %0d", name, value);
+    if (lose) begin
+      $display("FIGURE %s_loss_min_us %0.1f", name, loss_min);
+      $display("FIGURE %s_loss_max_us %0.1f", name, loss_max);
+    end
+  endtask
+
+  task automatic test_diffdelay();
+    start_test(20.004, 19.998, 19.996, 20.002);
+    map_pair(EARLY_LANE, EARLY_PAIR, DELAY_GROUP);
+    map_pair(LATE_LANE, LATE_PAIR, DELAY_GROUP);
+    apply_pairs();
+    set_enable(1 << DELAY_GROUP);
+    prime(1 << DELAY_GROUP);
+    delay_phase(1000.0);
+    delay_phase(1200.0);
+  endtask
+
   // run selection
 
   initial begin
@@ -3915,6 +4074,10 @@ module brx_tb;
       "backlog": test_backlog();
       "collisions": test_collisions();
       "sweep": test_sweep();
+      "diffdelay": begin
+        watchdog_ns = 8_000_000.0;
+        test_diffdelay();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
