@@ -301,3 +301,94 @@ buses under tree shifts, SRAM input hold with 0.35 ns of partition skew,
 lengthening the fabric tree, since the AHB budgets count from its mean and
 the bridge's paths are latency-free, and padding the shift outputs, which
 keep over 8 ns of setup in ``func``.
+
+The corrected core tree budget after release 1.2 (Clock trees in the
+specification) had the same review, in one read against the requirements,
+the plan and the release 1.2 figures that hunted fixes that break another
+target in another mode or corner, budgets that do not add up, and steps that
+cannot work on a routed database. Rows R16 to R21 are its findings. No
+requirement was eased and the clock check's definition is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The clock check counts skew from the earliest early arrival to the
+       latest late one with 5% derates, which is the nominal spread plus
+       0.05 (N_max + N_min). The earlier flat window of 0.6 ns at a 3.5 to
+       3.9 ns late edge reads about 0.95 ns, so a tree built to it could not
+       meet 0.8 ns (release 1.2: 0.709 + 0.353 = 1.062 ns).
+     - high
+     - Every sink within [N_max - 0.40, N_max] nominal with N_max at most
+       3.7 ns (figure at most 0.75 ns), the partition alone at most
+       0.25 ns, the top's own sinks at most 0.30 ns.
+     - ``make check-clocks`` flat at both corners on the release run; the
+       tree stage's nominal edges in ``4_cts_balance.txt``
+   * - R17
+     - A late cloned gate driven by ``sg13g2_buf_8`` has no other buffer of
+       its footprint, and the only swaps from ``sg13g2_buf_4`` add 0.12 or
+       0.20 ns, so a swap on the routed top cannot pull a gate in.
+     - high
+     - The copies' tap and driver (``CLOCK_CLONE_DRIVER``) are set in the
+       tree stage, before any routing, and judged again at global route.
+     - the tree stage's log (gates copied) and ``5_1_grt_clock.txt``; flat
+       check on the routed top
+   * - R18
+     - A partition's register mean lies 0.20 ns ahead after extraction, one
+       like-pin swap moves 0.08 ns, and a stopping rule of 0.05 ns is never
+       met, so a trim loop on the routed top reroutes 86,000 cells each
+       round without end.
+     - high
+     - The trim is made at global route, with routing after it. A trim on
+       the routed top is to be a check with a bounded number of rounds that
+       fails and records its best figure; it is not yet in the flow (see
+       ``signoff/pending``).
+     - the global-route stage's log and ``5_1_grt_clock.txt``; the trial
+       record
+   * - R19
+     - A trim moves a partition's clock one step later (0.045 ns at fast
+       with derate), and a top-to-partition path at the top's worst hold,
+       +0.037 ns, goes to -0.008 ns. A stage after the last hold repair
+       that reads only slow arrivals first shows it at sign-off.
+     - high
+     - Every trim comes before a hold repair at both corners and an
+       incremental route: the global-route trim ahead of that stage's
+       repairs, the partition's routed trim ahead of its ECO repair and
+       reroute.
+     - ``make check-flat`` in both modes at both corners; sign-off
+       ``timing`` at both levels
+   * - R20
+     - A top at 3.25 to 3.55 ns and a partition at 3.42 to 3.67 ns nominal
+       meet the spread rows and have equal means, yet read
+       0.421 + 0.05 x 6.925 = 0.767 ns. Aligning means does not bound the
+       edges, and the top's own early edge already missed its row.
+     - medium
+     - Budget by window edges. Each partition pin is set from the
+       partition's earliest and latest latency (``views/brx_lane_latency.tcl``)
+       so that its latest sink ends at the window's late edge, and the
+       top's early sinks are raised as well as its tail lowered.
+     - ``make check-clocks`` flat; the per-tree edges in the trial record
+   * - R21
+     - ``sg13g2_slgcp_1`` comes in one size, and its output reaches 150 ps
+       at typical with 34.6 fF. Eight flops in a row with the gate in the
+       middle take 23.5 fF of pins and about 18.6 fF of wire, 0.178 ns of
+       slew, over sign-off's 150 ps clock-pin limit.
+     - medium
+     - Copies sized by load: at most ``CLOCK_CLONE_SINKS`` (6) flops and
+       ``CLOCK_CLONE_LOAD`` (30 fF) with their wire each. The tree stage's
+       slew rounds check every clock pin against ``CLOCK_SLEW_LIMIT`` on
+       the platform's wires; sign-off checks the typical corner.
+     - sign-off ``clocks`` (clock slew at typical) at the top
+
+The same read found these sound: the check's arithmetic (1.062, 0.95 and
+0.75 ns), the shift port skew and fabric alignment under a trim (one step
+moves M by about 0.01 ns against 0.147 ns of margin), the clock-gate enable
+setup with cloned gates (about 1.3 ns before derates), equivalence with
+cloned gates, partition SRAM hold (repaired after the partition's own tree),
+the Gray crossings (latency-free), strip area and insertion.

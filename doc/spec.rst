@@ -674,6 +674,9 @@ space, while all of these hold:
   engines no more than 256.
 - The group's stream takes each word that its engine offers.
 
+The ``diffdelay`` bench run applies the first bound at 25 Mb/s on two lanes
+(see Testbench).
+
 Outside these bounds, and for faulty cells, a cell is dropped in one of the
 ways below.
 
@@ -955,9 +958,18 @@ of skew for the core clock across every flop and SRAM pin of both levels,
 at most 2.7 ns and 0.5 ns for each lane clock and the fabric clock, and in
 ``shift``, where one scan clock enters all six clock ports, every register
 on a port path within 1.5 ns of the mean arrival M of those registers, at
-every corner. The targets leave room for the rise from the placement
-estimate to the routed extraction, which was up to 0.25 ns of skew in the
-partition.
+every corner.
+
+Skew is counted as the clock check counts it, flat, from the earliest early
+arrival to the latest late one, with the 5% derates and no credit for the
+common path. With nominal arrivals N (late 1.05 N, early 0.95 N) the figure
+is (N_max - N_min) + 0.05 (N_max + N_min), so the derates alone add about
+0.35 ns at this insertion. The core rows therefore budget the nominal
+window by its edges. With every sink within [N_max - 0.40, N_max] and N_max
+at most 3.7 ns, the figure is at most 0.40 + 0.05 x 7.0 = 0.75 ns, which
+keeps 0.05 ns for the rise from the estimate to the extraction. Aligning the
+means of the trees does not bound their edges: a top at 3.25 to 3.55 ns and
+a partition at 3.42 to 3.67 ns have equal means and read 0.767 ns.
 
 .. list-table::
    :header-rows: 1
@@ -970,28 +982,32 @@ partition.
      - Derived from
    * - core, flat
      - both
-     - late edge at most 3.9 ns
-     - one window of at most 0.6 ns
+     - N_max at most 3.7 ns nominal
+     - every flop and SRAM pin within [N_max - 0.40, N_max] nominal, check
+       figure at most 0.75 ns
      - M at most about 3.7 ns
      - 5.1 / 0.8 ns, and the fabric row below
    * - core, inside a partition
      - ``brx_lane``
-     - as short as the 1.6 mm trunk allows, about 2.2 ns
-     - 0.35 ns
+     - as short as the 1.6 mm trunk allows, about 2.1 ns
+     - nominal spread at most 0.25 ns alone, and no sink more than 0.1 ns
+       above the 98th percentile
      - as in ``func``
-     - half the flat window
+     - the flat window less the pin's placement
    * - core, pin to partition pin
      - ``brx_top``
-     - the top's mean sink arrival less the partition's mean insertion
+     - each pin on its own, so that the partition's latest latency from its
+       pin, as measured on the extracted partition, ends at N_max
      - each pin alone
      - as in ``func``
-     - aligns the means of five trees
+     - the window's late edge, and the partition row
    * - core, the top's own sinks
      - ``brx_top``
-     - late edge at most 3.9 ns
-     - 0.6 ns with the partitions
+     - latest at N_max
+     - nominal spread at most 0.30 ns, the early sinks raised as well as the
+       late ones lowered
      - sets M
-     - flat window
+     - the flat window
    * - fabric
      - ``brx_top``
      - at most 2.6 ns (limit 2.7 ns)
@@ -1008,23 +1024,44 @@ partition.
 The core clock enters at the centre of the north edge. Its trunk has a
 buffer every 300 um, where 100 um had put 16 buffers between the pin and a
 clock gate. The top's tree drives the top's flops and SRAM pins and the
-four partitions' ``core_clk`` pins. Each partition pin is a sink whose delay
-is the partition's insertion, so the top delivers the clock to it early by
-that insertion.
+four partitions' ``core_clk`` pins.
+
+The steps that balance arrivals judge them nominal, without the derates, on
+the placement estimate with the clock wire's resistance set to 0.8 ohm/um
+(``CLOCK_WIRE_RC``). The platform's 2.5 ohm/um is about three times that of
+the routed clock nets. On the release 1.2 databases it put the estimate
+0.22 ns later than the extraction at the partition's registers, scattered by
+0.051 ns, against 0.017 ns and 0.030 ns with the measured figure, and at the
+top the scatter fell from 0.040 to 0.025 ns. Slew and timing repair keep the
+platform's wires.
 
 A clock gate is placed among its registers. The tree builder reaches every
 gate early, on the branch it builds for macros, and that lead would come off
 the gate's enable path. The flow delays each gate with buffers ahead of its
 clock pin as long as its latest register stays before the mean arrival of
 its clock's registers, so the padding that its leaves would get goes ahead
-of the gate and the mean does not move. Free registers that arrive more than
-0.2 ns before the clock's 98th percentile get a buffer on their leaf net.
-In the partition the SRAM clock pins are padded in the same way, because the
-tree builder's macro branch reached them 0.2 to 0.3 ns ahead of the
-registers, and their early edge was the earliest arrival of the flat tree. A
-gated net that the tree builder leaves unbuilt can hold a hundred sinks, so
-the buffers that split it by location are grouped again, eight to a buffer,
-until no clock net drives more than eight pins.
+of the gate and the mean does not move. A gated branch that the tree builder
+deepened, so that its registers end more than 0.05 ns above the clock's 98th
+percentile, is rebuilt first: the buffers below the gate are removed and the
+gate is copied among its registers, each copy driving at most six flops and
+30 fF with its wire, because the one size of clock gate reaches 150 ps of
+slew at typical with 35 fF. Buffers of eight drive the copies from the
+gate's old tap. In release 1.2 such branches (engine 0's previous word and
+group contexts) ended 0.35 ns above the top's 98th percentile.
+
+Registers that arrive more than 0.15 ns before the clock's 98th percentile
+get a buffer on their leaf net, and in the partition the SRAM clock pins
+are padded in the same way. Each partition pin is then delayed by buffers
+beside it until the partition's latest latency from its pin, measured on
+the extracted partition (``views/brx_lane_latency.tcl``), ends at the later
+of the top's own 98th percentile and the latest partition edge, so that
+every partition fills the same window. The global-route stage repeats the
+padding and the partition pins on the arrivals after the tree stage's
+repairs, before its own hold repair and an incremental route. The partition
+trims once more on its extracted wires, to 0.15 ns, ahead of its ECO repair
+and reroute. A gated net that the tree builder leaves unbuilt can hold a
+hundred sinks, so the buffers that split it by location are grouped again,
+eight to a buffer, until no clock net drives more than eight pins.
 
 In ``shift`` the fabric tree keeps its own insertion, so the delay ahead of
 its first buffer is sized from the core tree as built: delay cells at the
@@ -1224,6 +1261,15 @@ larger than the 64 us unit of stored times. Each run is selected by
      - each counter, the loss time within its 64 us unit, no overflow, the
        counters after each core reset (zero, then exactly one after the next
        cell), no stale acknowledge taken
+   * - ``diffdelay``
+     - one group at 25 Mb/s on pair 1 of lane 0 and pair 5 of lane 2, the
+       lane 2 pair's cells 1.0 ms late and then 1.2 ms late, ``TIMEOUT`` at
+       its default
+     - at 1.0 ms every cell delivered in order, none lost or dropped, each
+       lane 0 cell read as its head arrives; at 1.2 ms every lane 2 SID
+       declared lost 1,100 to 1,164 us after the next SID arrived and its
+       cell counted late; frames, ``PAGES_HELD0``, ``GROUP_STATE``,
+       ``ENGINE_MAX_DELAY`` and every counter against the reference model
 
 The figures below are from the bench step of ``signoff run
 signoff/brx_top.toml`` at commit bf9ad76, with the first nine runs.
@@ -1252,6 +1298,67 @@ takes a frame's last byte at the lane pins, so they include the elastic
 buffer and its synchronizers. The 20-cycle budget starts at the elastic
 buffer's output (see Latency) and is measured by the latency check, which
 has not been run yet.
+
+The ``diffdelay`` run simulates 5.2 ms, and the runs that sign-off and the
+mutant draws repeat must take 40 s together, so it is not among the bench's
+runs in the design file. ``make check-diffdelay`` builds the bench with
+Verilator and runs it alone, as one of the checks of ``make signoff``. The
+check fails on an error line, a log without ``BENCH PASS``, a failed build
+or a run longer than 900 s.
+
+The two pairs each send one cell at the same time every 33.92 us, which is
+25 Mb/s for the group. The reference of each missing head is therefore the
+cell sent with it on the other pair, and it arrives a whole delay before the
+head, which is the worst case of the loss timer (see Loss timer). Every
+frame has two, four or six cells and starts on the lane 2 pair. At 1.2 ms
+each lane 2 SID is declared lost before its cell arrives, and the cell is
+then discarded with ``d >= 2048``. Every frame of that phase leaves with its
+lane 0 cells alone and with the lost flag, a length error and a CRC error
+in ``tuser``.
+
+The figures below are from ``make check-diffdelay`` on the RTL of commit
+a7fceb1, which simulated the run in 54 s. The pages and the span are read
+just before the first lane 2 cell arrives (1.0 ms) or the first loss
+(1.2 ms). A wait runs from a cell's last byte at the lane pins to its first
+word on the stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 ms
+     - 1.2 ms
+   * - cells sent
+     - 90
+     - 90
+   * - cells delivered
+     - 90
+     - 45
+   * - SIDs declared lost
+     - 0
+     - 45, every lane 2 cell
+   * - frames, and those with ``tuser`` = 3'b111
+     - 24, 0
+     - 23, 23
+   * - lane 0 pages held, SIDs from ``E(g)`` to the last cell stored
+     - 30, 59
+     - 33, 65
+   * - longest wait, ``ENGINE_MAX_DELAY``
+     - 1,000.4 us, 1,001 us
+     - 1,163.1 us, 1,163 us
+   * - wait of a lane 0 cell behind a lost SID
+     -
+     - 1,099.9 to 1,163.1 us
+
+The run was also made on three copies of the RTL with one constant changed
+in each, and it failed on every one. With a ``TIMEOUT`` default of 1,000 us,
+one lane 2 SID of the 1.0 ms phase was declared lost and its cell counted
+late, and in the 1.2 ms phase every lane 0 cell left 999.9 to 1,063.1 us
+after it arrived. With the window compare taking only offsets below 64, the
+1.0 ms phase passed, because it needs 59 SIDs, and the 1.2 ms phase counted
+13 cells beyond the window and 13 more SIDs lost. With offsets below 32,
+lane 0 held 16 pages with 30 cells sent in the 1.0 ms phase, and 15 of its
+24 frames did not arrive.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -1303,6 +1410,9 @@ Checks
    * - four-state reset simulation
      - no control output unknown after reset
      - Icarus simulation
+   * - differential-delay run
+     - 1 ms at 25 Mb/s delivered whole, 1.2 ms lost after ``TIMEOUT``
+     - the bench's ``diffdelay`` run, ``make check-diffdelay``
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -1310,41 +1420,87 @@ Surviving mutants
 The mutant runs of ``signoff run --only bench,mutants`` at commit bcd678e
 catch 26 of 30 drawn mutants and 19 of 20 in control logic at the top, and
 27 of 30 and 19 of 20 at the partition, and the partition's full sign-off at
-dca4603 (RTL of ad62277) drew the same partition survivors. The survivors
-were each reproduced in a copy of the RTL and are left with these reasons.
-The sign-offs of the release 1.1 and release 1.2 runs drew no other
-survivor: 28 of 30 and 19 of 20 in control logic at the partition, 26 of 30
-and 20 of 20 at the top.
+dca4603 (RTL of ad62277) drew the same partition survivors. The sign-offs of
+the release 1.1 and release 1.2 runs drew no other survivor: 28 of 30 and 19
+of 20 in control logic at the partition, 26 of 30 and 20 of 20 at the top.
+The partition's draw was repeated at a7fceb1 with the same result and the
+same three survivors (575 s for the mutant runs). The top's draw was not
+repeated.
+
+No port can show these survivors, so none of them has a test. Each was
+reproduced in a copy of the RTL with that mutation. The counter's mutation
+was placed in every ``event_counter``, and those of the parser, the page
+manager, the store and the receiver in every lane. All twelve bench runs
+pass on each copy, and every output of ``brx_top`` has the same value in
+every ``core_clk`` and ``fabric_clk`` cycle of every run as on the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no bench run catches it
-   * - ``csr_bridge``: request tag not toggled
-     - the core half sees a fabric reset two core edges after it asserts,
-       through the synchronizer of ``fabric_released``, and drops its
-       acknowledge, and the fabric half raises no request until the core
-       half's running level has come back, so a stale acknowledge never
-       reaches it at these clock ratios; the tag is redundant protection
-   * - ``reset_sync``: second stage of a lane's core reset not reset
-     - only the assertion comes one edge late, while the top is already in
-       reset and the lane is cleared anyway; nothing shows at the ports
-   * - ``cell_parser``: assembly never full
-     - the parser never stalls on the store for in-specification traffic
+     - Why no port shows it
+   * - ``csr_bridge``: request tag never toggled
+     - The tag tells the acknowledge of an abandoned request from that of
+       the next one. A core reset clears the acknowledge itself. A fabric
+       reset lasts at least one ``fabric_clk`` period, which is two
+       ``core_clk`` periods, so ``fabric_running`` always falls, and the core
+       half returns to idle and drops its acknowledge. That drop comes no
+       later than ``fabric_running`` rises again, and the fabric half raises
+       its next request only once ``core_running`` is high. The fabric half
+       therefore never waits while an older acknowledge is high, and the tag
+       is redundant protection. The ``resets`` and ``sweep`` runs cut
+       accesses with fabric resets as short as one period, placed at
+       successive cycles of the access.
+   * - ``reset_sync``: second stage of lane 3's core reset not reset
+     - The lane's core logic is reset at the next ``core_clk`` edge instead
+       of at once, and is released on the same edge as before. It takes that
+       one edge while the top is already in reset, so no command or register
+       request reaches it, and the read side of its elastic buffer is
+       already flushed. Words that the edge writes into the cell store or
+       the descriptor RAM are rewritten before they are read, because after
+       a reset pages come from the never-used counter and a page's six words
+       and its descriptor are written before its arrival notice.
+   * - ``cell_parser``: assembly never full (``word_ready``)
+     - The parser stops taking payload bytes only when its assembly register
+       is full while the word before it is still held for its bank. A held
+       word waits only while a read uses its bank, for six cycles per
+       command, and the top sends commands to a lane at least seven cycles
+       apart, so it waits at most six cycles. Filling the assembly again
+       takes eight bytes at one per cycle, so the stall never occurs. The
+       longest wait seen in the bench's runs is six cycles.
    * - ``page_manager``: refill with one page left
-     - adds a descriptor fetch whose page is never used and delays a
-       returning page by less than the seven-cycle command spacing
+     - When a refill takes the last page of the free list, the mutant also
+       fetches that page's descriptor as the new head. That head is never
+       used, because the list is empty and the next freed page replaces it.
+       The freed page's list write waits for the fetch, at most six cycles,
+       which is less than the seven-cycle spacing of the commands that free
+       pages, so no freed page is lost. The page manager refills only after
+       the parser has taken its ready page, and the parser needs the next
+       page one cell (at least 53 cycles) later, by which time the list
+       write is done. The ``errors`` run takes this path twice.
    * - ``cell_store``: CLP stuck at 0
-     - CLP travels on ``rd_clp``, but no output depends on it
-   * - ``lane_rx``: pair bit on bytes other than the start of cell
-     - the pair is read from the start-of-cell byte only
-   * - ``event_counter``: bit 19 of the increment stuck at 0
-     - needs more than half a million events of one kind
+     - CLP leaves the partition on ``rd_clp``, but the crossbar's CLP output
+       is not connected in ``brx_top``, so no port or register of the top
+       depends on it. The partition is tested inside the top's testbench,
+       which sees only the top's ports.
+   * - ``lane_rx``: bit 1 of the held cell pair inverted
+     - The held pair fills the pair field of the buffer words for the bytes
+       after the start of cell. The parser reads the pair only from a
+       start-of-cell word, which carries ``lane_pair`` of that byte, so the
+       field is never read. The lane driver already sets random pair bits
+       on every other byte.
+   * - ``event_counter``: bit 19 of the increment stuck at 0 (pair 3's
+       ``PAIR_HEC_ERRORS`` of lane 1)
+     - A clearing write always loads zero, whatever its data, so no counter
+       can be preset. Bit 19 needs 524,288 HEC errors on one pair. At one
+       cell per 53 lane clocks that is 556 ms of lane traffic, which at the
+       bench's 40 to 77 us of simulated time per second would take more
+       than two hours.
 
 Two survivors of that draw are caught by sharper tests, each seen to fail
-on a copy of the RTL with the mutation and to pass on the RTL. The mutant
-runs have not been repeated with them.
+on a copy of the RTL with the mutation and to pass on the RTL. The release
+draws ran with these tests, and the last top draw catches the first mutant
+in the ``sweep`` run and did not draw the second.
 
 .. list-table::
    :header-rows: 1
