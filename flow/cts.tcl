@@ -3,6 +3,7 @@ read_db [file join $::env(RESULTS) 3_scan.odb]
 read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Liberty's fanout limit of 8 holds on the tree too, so leaves gather at most 8 sinks. A
@@ -25,52 +26,6 @@ if {[info exists ::env(SIGNAL_SLEW_LIMIT)]} {
 }
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-
-# Sinks that share a leaf net can lie far apart on a gated branch. A proc splits a group of
-# clock pins by halves along its longer side until each part spans at most
-# CTS_CLUSTER_DIAMETER and holds at most 8 pins, and buffers each part from its centre.
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] - x y
-  return [list $x $y]
-}
-
-proc location_groups {pins {diameter {}}} {
-  if {$diameter eq ""} {
-    set diameter $::env(CTS_CLUSTER_DIAMETER)
-  }
-  set span [expr {$diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
-  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] <= 8 && $width <= $span && $height <= $span} {
-    return [list $pins]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set ordered [lmap entry [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_location $pin] $axis]}]] {lindex $entry 0}]
-  set half [expr {[llength $ordered] / 2}]
-  return [concat [location_groups [lrange $ordered 0 [expr {$half - 1}]] $diameter] \
-    [location_groups [lrange $ordered $half end] $diameter]]
-}
-
-set ::balanced 0
-proc buffer_group {pins prefix} {
-  incr ::balanced
-  set name ${prefix}_$::balanced
-  insert_buffer -buffer_cell $::env(CTS_SKEW_BUFFER) -load_pins $pins \
-    -buffer_name $name -net_name ${prefix}_net_$::balanced
-  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
-  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
-  set x [expr {int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)}]
-  set y [expr {int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
-  # the new buffer drives the group, whatever name the tool gave it
-  foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setLocation $x $y
-    }
-  }
-}
 
 # Liberty's fanout limit of 8 holds on the clock too, which the tree builder can exceed at a
 # branch. Such a net's loads go to buffers of 8 that each serve one neighbourhood.
@@ -180,21 +135,139 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# registers' clock arrivals at the slow corner, by clock
-proc register_arrivals {} {
-  set found {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $pin clocks]
-    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]] && [llength $clocks]} {
-      dict lappend found [get_name [lindex $clocks 0]] $pin [get_property $pin arrival_max_rise]
+clock_wire_rc balance
+unset_timing_derate
+arrival_summary 4_cts_balance.txt "tree builder and splits, nominal" w
+
+# A gated branch whose registers end above the clock's 98th percentile is rebuilt: the buffers
+# below its gate are removed and the gate is cloned among its registers, each copy driving at
+# most CLOCK_CLONE_SINKS of them and CLOCK_CLONE_LOAD with their wire. The gate comes in one size,
+# which reaches 150 ps of slew at typical with 35 fF. The copies are driven from the gate's old
+# tap by buffers of their own, and the rounds below raise them into the window like any other
+# branch.
+proc clock_gate_above {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
     }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::env(CLOCK_GATE_CELL)} {
+      return $driver
+    }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
   }
-  return $found
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+proc branch_below {net buffers_name sinks_name} {
+  upvar $buffers_name buffers $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend buffers [get_cells [$inst getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          branch_below [$output getNet] buffers sinks
+        }
+      }
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
 }
+
+# sinks split by halves along the longer side until each part's pins and wire, taken as its
+# half perimeter, stay under CLOCK_CLONE_LOAD
+proc pin_load {pin} {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  return [get_property [lindex [get_lib_pins */$ref/[get_property $pin lib_pin_name]] 0] capacitance]
+}
+
+proc load_groups {pins} {
+  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set load [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_load $pin}]] + ($width + $height) * [lindex $::env(CLOCK_WIRE_RC) 1] * 1.12}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $::env(CLOCK_CLONE_SINKS) && $load <= $::env(CLOCK_CLONE_LOAD))} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_location $pin] $axis]}]] {lindex $entry 0}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [load_groups [lrange $ordered 0 [expr {$half - 1}]]] [load_groups [lrange $ordered $half end]]]
+}
+
+set late_gates {}
+dict for {clock pairs} [register_arrivals] {
+  set times [lsort -real [lmap {pin time} $pairs {set time}]]
+  set reference [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+  foreach {pin time} $pairs {
+    if {$time > $reference + $::env(CLOCK_TAIL)} {
+      set gate [clock_gate_above $pin]
+      if {$gate ne ""} {
+        dict set late_gates [$gate getName] $gate
+      }
+    }
+  }
+}
+set block [ord::get_db_block]
+set clones 0
+dict for {name gate} $late_gates {
+  set buffers {}
+  set sinks {}
+  branch_below [[$gate findITerm GCLK] getNet] buffers sinks
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  set groups [load_groups $sinks]
+  set gate_pins {}
+  foreach group $groups {
+    set xs [lmap pin $group {lindex [pin_location $pin] 0}]
+    set ys [lmap pin $group {lindex [pin_location $pin] 1}]
+    set x [expr {int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)}]
+    set y [expr {int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
+    if {$group eq [lindex $groups 0]} {
+      set copy $gate
+    } else {
+      incr clones
+      set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_clone_$clones]
+      foreach input {GATE SCE CLK} {
+        [$copy findITerm $input] connect [[$gate findITerm $input] getNet]
+      }
+      set net [odb::dbNet_create $block clock_gate_clone_net_$clones]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $group {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend gate_pins [get_pins [$copy getName]/CLK]
+  }
+  foreach group [location_groups $gate_pins 1.0e6] {
+    buffer_group $group clock_clone $::env(CLOCK_CLONE_DRIVER)
+  }
+  puts [format "%s: %d buffers removed, %d registers on %d copies" $name [llength $buffers] [llength $sinks] [llength $groups]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # The tree builder reaches every clock gate on its macro branch, ahead of the registers that
 # launch the gate's enable by the gate's own delay and its branch below, and that lead comes off
@@ -269,51 +342,8 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock pins of a clock, which the tree builder reaches on its own macro branch
-proc macro_clock_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */*CLK] {
-    if {[get_property $pin direction] ne "input" || ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    if {[lsearch [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# The tree builder balances gated branches against free ones only coarsely. Registers that the
-# tree reaches early get a buffer ahead of them on their leaf net, a round at a time, until each
-# clock's registers arrive within CTS_SKEW_WINDOW of its 98th percentile at the slow corner. A
-# few late registers would otherwise delay all the rest. Clock gates on the same net stay where
-# they are, and SRAM clock pins are padded alike only with CTS_SKEW_MACROS.
 for {set round 0} {$round < 4} {incr round} {
-  set inserted 0
-  dict for {clock pairs} [register_arrivals] {
-    set times [lsort -real [lmap {pin time} $pairs {set time}]]
-    set reference [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
-    set early {}
-    foreach {pin time} $pairs {
-      if {$time < $reference - $::env(CTS_SKEW_WINDOW)} {
-        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-    dict for {net pins} $early {
-      foreach group [location_groups $pins] {
-        buffer_group $group clock_skew
-        incr inserted
-      }
-    }
-    if {[info exists ::env(CTS_SKEW_MACROS)] && $::env(CTS_SKEW_MACROS)} {
-      foreach pin [macro_clock_pins $clock] {
-        if {[get_property $pin arrival_max_rise] < $reference - $::env(CTS_SKEW_WINDOW)} {
-          buffer_group [list $pin] clock_skew
-          incr inserted
-        }
-      }
-    }
-  }
+  set inserted [pad_early clock_skew $::env(CTS_SKEW_WINDOW)]
   puts "skew round $round: $inserted leaf groups delayed"
   if {!$inserted} {
     break
@@ -321,6 +351,23 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 detailed_placement
+
+
+if {[info exists ::env(PARTITION_LATENCY)]} {
+  align_partition_pins partition_clock_delay
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# balanced arrivals, nominal, before the platform's wires and the derates come back
+arrival_summary 4_cts_balance.txt "balanced, nominal" a
+clock_wire_rc platform
+read_sdc $::env(SDC_FUNC)
+if {[info exists ::env(SIGNAL_SLEW_LIMIT)]} {
+  set_max_transition $::env(SIGNAL_SLEW_LIMIT) [current_design]
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 
 # In shift mode one test clock drives every tree, and the registers on port paths of every tree
 # must arrive close to their common mean. Delay cells ahead of each listed tree's root bring its

@@ -20,6 +20,20 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
+# Clock trim on the extracted wires. Registers and SRAM pins that the extraction shows more than
+# CLOCK_TRIM_WINDOW ahead of their clock's 98th percentile get delay buffers on their leaf net,
+# as in the tree stage, and the repair and the reroute below follow. The tree stage's window is
+# set on estimates, which scatter from the extraction by about 0.03 ns.
+if {[info exists ::env(CLOCK_TRIM_WINDOW)]} {
+  source [file join [file dirname [info script]] clock.tcl]
+  unset_timing_derate
+  arrival_summary 5_3_eco_clock.txt "routed, extracted, nominal" w
+  puts "clock trim: [pad_early clock_trim_routed $::env(CLOCK_TRIM_WINDOW)] delay buffers"
+  detailed_placement
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+}
+
 # repair on the extracted wires
 repair_routed_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp

@@ -57,6 +57,33 @@ if {[info exists ::env(PARTITION_MASTER)]} {
 
 global_route -congestion_iterations 50 -congestion_report_file [file join $::env(REPORTS) 5_1_congestion.rpt] -verbose
 
+# Clock trim. The repairs since the tree stage have moved cells, so each clock's arrivals are
+# judged again, nominal, on the placement estimate with the measured clock wire: the global
+# route's own estimate was no closer to the extraction. Early leaf groups and partition pins get
+# their delay buffers as in the tree stage, the router takes their wires incrementally, and the
+# hold repair below follows the trim.
+source [file join [file dirname [info script]] clock.tcl]
+unset_timing_derate
+estimate_parasitics -global_routing
+arrival_summary 5_1_grt_clock.txt "global route, the router's estimate, nominal" w
+clock_wire_rc balance
+arrival_summary 5_1_grt_clock.txt "global route, placement estimate, nominal" a
+global_route -start_incremental
+set trimmed [pad_early clock_trim $::env(CTS_SKEW_WINDOW)]
+if {[info exists ::env(PARTITION_LATENCY)]} {
+  incr trimmed [align_partition_pins clock_trim_partition]
+}
+puts "clock trim: $trimmed delay buffers"
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) 5_1_congestion_trim.rpt]
+estimate_parasitics -placement
+arrival_summary 5_1_grt_clock.txt "after the trim, placement estimate, nominal" a
+clock_wire_rc platform
+read_sdc $::env(SDC_FUNC)
+if {[info exists ::env(SIGNAL_SLEW_LIMIT)]} {
+  set_max_transition $::env(SIGNAL_SLEW_LIMIT) [current_design]
+}
+
 # repair with the routed wires' parasitics, scan_mode and scan_en judged as well
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode}]

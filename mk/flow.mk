@@ -83,9 +83,56 @@ signoff-lane: lane
 signoff-top: top
 	signoff run signoff/brx_top.toml -j $(THREADS) --record --out $(FLOW_BUILD)/signoff/brx_top
 
+# The release: every level from a clean build, signed off with --record, then each level's
+# release bars, which compare the figures with the record that its sign-off has just written,
+# the hand-off and the own checks. The partition's bars run beside the top's flow, and the top's
+# beside the hand-off and the own checks. Each run writes a folder and a log of its own under
+# $(FLOW_BUILD)/signoff, and $(FLOW_BUILD)/release.txt lists the verdicts and when each ended.
+RELEASE_START := $(if $(filter release,$(MAKECMDGOALS)),$(shell date +%s))
+RELEASE_LOG = $(FLOW_BUILD)/release.txt
+
+.PHONY: release release-lane release-top release-top-bars release-handoff release-own-checks
+release:
+	rm -rf $(FLOW_BUILD)/brx_lane $(FLOW_BUILD)/brx_top $(FLOW_BUILD)/signoff $(FLOW_BUILD)/handoff
+	@mkdir -p $(FLOW_BUILD)/signoff
+	@echo "Release of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes'), started $$(date -u -d @$(RELEASE_START) '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
+	+@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 release-lane release-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 release-top-bars release-handoff release-own-checks || status=1; \
+	seconds=$$(( $$(date +%s) - $(RELEASE_START) )); \
+	printf "duration: %d h %02d min (%d s)\n" $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$seconds >> $(RELEASE_LOG); \
+	cat $(RELEASE_LOG); \
+	exit $$status
+
+# $(1) level, $(2) run folder, $(3) threads, $(4) extra arguments
+define signoff_step
+	@set -o pipefail; signoff run signoff/$(1).toml -j $(3) $(4) --out $(FLOW_BUILD)/signoff/$(2) > $(FLOW_BUILD)/signoff/$(2).log 2>&1; \
+	status=$$?; echo "$(2): $$(grep -o 'SIGNOFF [A-Z].*' $(FLOW_BUILD)/signoff/$(2).log | tail -n 1), $$(date -u '+%H:%M UTC')" >> $(RELEASE_LOG); \
+	exit $$status
+endef
+
+release-lane: lane
+	$(call signoff_step,brx_lane,brx_lane,$(SIGNOFF_THREADS),--record)
+	$(call signoff_step,brx_lane,brx_lane_release,$(SIGNOFF_THREADS),--release)
+
+release-top: top
+	$(call signoff_step,brx_top,brx_top,$(THREADS),--record)
+
+release-top-bars:
+	$(call signoff_step,brx_top,brx_top_release,$(THREADS),--release)
+
+release-handoff:
+	@$(MAKE) --no-print-directory handoff THREADS=4 > $(FLOW_BUILD)/signoff/handoff.log 2>&1; \
+	status=$$?; echo "handoff: exit $$status, $$(date -u '+%H:%M UTC')" >> $(RELEASE_LOG); exit $$status
+
+release-own-checks:
+	@$(MAKE) --no-print-directory own-checks SIGNOFF_START=$(RELEASE_START) > $(FLOW_BUILD)/signoff/own_checks.log 2>&1; \
+	status=$$?; echo "own checks: $$(tail -n 1 $(FLOW_BUILD)/signoff/own_checks.txt), $$(date -u '+%H:%M UTC')" >> $(RELEASE_LOG); exit $$status
+
 # Each check runs to its end whatever the others gave, since the run is to list every miss.
-OWN_CHECKS = latency xprop scan-lane scan-top gray clocks flat ir outline
+OWN_CHECKS = latency diffdelay xprop scan-lane scan-top gray clocks flat ir outline
 own_check_latency = check-latency
+own_check_diffdelay = check-diffdelay
 own_check_xprop = check-xprop
 own_check_scan-lane = check-scan SCAN_LEVEL=brx_lane SCAN_NETLISTS=$(FLOW_BUILD)/brx_lane/6_final.v
 own_check_scan-top = check-scan SCAN_LEVEL=brx_top SCAN_NETLISTS="$(FLOW_BUILD)/brx_top/6_final.v $(FLOW_BUILD)/brx_lane/6_final.v"
@@ -112,7 +159,7 @@ own-checks:
 	  cat $(OWN_CHECKS_OUT)/results; \
 	  echo ""; \
 	  printf "duration: %d h %02d min (%d s)%s\n" $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$seconds \
-	    "$(if $(SIGNOFF_START), of make signoff from its clean build, of the own checks alone)"; \
+	    "$(if $(SIGNOFF_START), since the clean build began, of the own checks alone)"; \
 	  if [ $$failed != 0 ]; then echo "FAIL: $$failed of $(words $(OWN_CHECKS)) checks"; \
 	  else echo "PASS: $(words $(OWN_CHECKS)) checks"; fi; } > $(OWN_CHECKS_OUT).txt; \
 	echo; cat $(OWN_CHECKS_OUT).txt; \
@@ -197,12 +244,16 @@ PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN SIGNAL_LAYERS SIGNAL_SLEW_LIMIT
 SCAN_SETTINGS = SCAN_CHAINS
 CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SKEW_WINDOW CTS_SKEW_BUFFER \
   CLOCK_SLEW_LIMIT CLOCK_ALIGN CLOCK_ALIGN_CELL CLOCK_ALIGN_STEP CLOCK_GATE_CELL CLOCK_GATE_DELAY_CELL CLOCK_GATE_STEP \
-  SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_LAYERS SIGNAL_SLEW_LIMIT $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS)
+  SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_LAYERS SIGNAL_SLEW_LIMIT $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS) \
+  CLOCK_WIRE_RC CLOCK_TAIL CLOCK_CLONE_SINKS CLOCK_CLONE_LOAD CLOCK_CLONE_DRIVER \
+  $(if $(PARTITION_LATENCY),PARTITION_CLOCK_CELLS PARTITION_CLOCK_STEP)
 GRT_SETTINGS = SIGNAL_LAYERS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_SLEW_LIMIT \
-  $(if $(GRT_SETUP_MARGIN),GRT_SETUP_MARGIN)
+  $(if $(GRT_SETUP_MARGIN),GRT_SETUP_MARGIN) CTS_SKEW_WINDOW CTS_SKEW_BUFFER CTS_CLUSTER_DIAMETER CLOCK_WIRE_RC \
+  $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS) $(if $(PARTITION_LATENCY),PARTITION_CLOCK_CELLS PARTITION_CLOCK_STEP)
 ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN
 ECO_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ECO_REPAIR ECO_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES \
-  $(if $(SHIFT_ALIGN_SWAP),SHIFT_ALIGN_SWAP SHIFT_ALIGN_LEAD)
+  $(if $(SHIFT_ALIGN_SWAP),SHIFT_ALIGN_SWAP SHIFT_ALIGN_LEAD) \
+  $(if $(CLOCK_TRIM_WINDOW),CLOCK_TRIM_WINDOW CTS_SKEW_BUFFER CTS_CLUSTER_DIAMETER $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS))
 FINAL_SETTINGS = FILL_CELLS RCX_RULES
 GDS_SETTINGS = GDS_FILES
 
@@ -226,19 +277,19 @@ flow-scan:
 	$(call stage,3_scan,3_scan.odb,$(RESULTS)/3_place.hash flow/scan.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(SCAN_SETTINGS),$(OPENROAD) flow/scan.tcl)
 
 flow-cts:
-	$(call stage,4_cts,4_cts.odb,$(RESULTS)/3_scan.hash flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
+	$(call stage,4_cts,4_cts.odb,$(RESULTS)/3_scan.hash flow/cts.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC) $(PARTITION_LATENCY),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
 
 flow-shift-hold:
 	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),HOLD_MARGIN SHIFT_OUTPUT_MARGIN SHIFT_OUTPUT_CELL DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
 
 flow-global-route:
-	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)
+	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC) $(PARTITION_LATENCY),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)
 
 flow-route:
 	$(call stage,5_2_route,5_2_route.odb,$(RESULTS)/5_1_grt.hash flow/route.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ROUTE_SETTINGS),$(OPENROAD) flow/route.tcl)
 
 flow-eco:
-	$(call stage,5_3_eco,5_3_eco.odb,$(RESULTS)/5_2_route.hash flow/eco.tcl flow/reroute.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
+	$(call stage,5_3_eco,5_3_eco.odb,$(RESULTS)/5_2_route.hash flow/eco.tcl flow/reroute.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
 
 flow-eco-final:
 	$(call stage,5_4_eco,5_4_eco.odb,$(RESULTS)/5_3_eco.hash flow/eco_final.tcl flow/reroute.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco_final.tcl)
@@ -250,10 +301,11 @@ flow-gds:
 	$(call stage,6_gds,6_final.gds,$(RESULTS)/6_final.hash flow/gds.py $(GDS_FILES),$(GDS_SETTINGS),$(KLAYOUT_GDS))
 
 # one session for each corner, since a model written with several loaded takes the slow clock-to-output
-ABSTRACT_RUN = for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done
+ABSTRACT_RUN = for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done && \
+  sta -no_init -no_splash -exit flow/latency.tcl
 
 flow-abstract:
-	$(call stage,abstract,views/$(DESIGN).lef,$(RESULTS)/6_final.hash flow/abstract.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),TYP_LIBS RCX_RULES,$(ABSTRACT_RUN))
+	$(call stage,abstract,views/$(DESIGN).lef,$(RESULTS)/6_final.hash flow/abstract.tcl flow/latency.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),TYP_LIBS RCX_RULES,$(ABSTRACT_RUN))
 
 # every constraint must match something: any warning while sta reads an SDC fails
 flow-checks:

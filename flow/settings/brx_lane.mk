@@ -56,14 +56,22 @@ CTS_CLUSTER_DIAMETER = 60
 # Buffers 300 um apart on the trunk: at 100 um the top's path from the pin to a clock gate held
 # 16 buffers, and the core tree reached the top's registers at 4.7 to 5.3 ns on the estimate.
 CTS_BUFFER_DISTANCE = 300
-# Early registers are padded to within 0.2 ns of the 98th percentile on the estimate. At 0.3 ns
-# the routed lane clock spread 0.355 ns and, with the 5% early derate, missed its 0.5 ns skew.
-CTS_SKEW_WINDOW = 0.2
+# Early registers are padded to within CTS_SKEW_WINDOW of the 98th percentile, nominal, on the
+# estimate with CLOCK_WIRE_RC. The core tree's budget is 0.25 ns in a partition and 0.30 ns among
+# the top's own sinks, extracted, and the estimate scatters from the extraction by 0.03 ns.
+CTS_SKEW_WINDOW = 0.15
 # The macro branch reached the SRAMs 0.2 to 0.3 ns ahead of the registers, which set the flat
 # tree's earliest arrival, so their clock pins are padded into the window too.
 CTS_SKEW_MACROS = 1
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
+# clock wire resistance and capacitance for balancing, per um, from the routed partition's extraction
+CLOCK_WIRE_RC = 0.8e-3 1.3e-4
+# gated branches ending this far above the 98th percentile get copies of their gate
+CLOCK_TAIL = 0.05
+CLOCK_CLONE_SINKS = 6
+CLOCK_CLONE_LOAD = 0.030
+CLOCK_CLONE_DRIVER = sg13g2_buf_8
 # shift mode clocks both trees from one pin, so the lane tree is brought within 1 ns of the core
 # tree, its latest register at most 2.1 ns here so that the top's 0.5 ns to the pin keeps it
 # under 2.7 ns
@@ -86,6 +94,9 @@ ROUTE_ITERATIONS = 64
 
 # repair on the routed wires, extracted at sign-off's RC
 ECO_REPAIR = 1
+# The tree stage's 0.15 ns window on the estimate came out at 0.27 ns below the 98th percentile on
+# the routed partition, so the extracted arrivals are trimmed to 0.15 ns before the reroute.
+CLOCK_TRIM_WINDOW = 0.15
 # Each reroute moved the bank registers' output nets by a third or more: a net the ECO left under
 # 240 fF came out at 321 fF, and one more reroute took another to 400 fF. The ECO therefore
 # repairs to 40% under the limits, as global routing does.

@@ -64,11 +64,24 @@ CTS_CLUSTER_DIAMETER = 60
 # Buffers 300 um apart on the trunk: at 100 um the top's path from the pin to a clock gate held
 # 16 buffers, and the core tree reached the top's registers at 4.7 to 5.3 ns on the estimate.
 CTS_BUFFER_DISTANCE = 300
-# Early registers are padded to within 0.2 ns of the 98th percentile on the estimate. At 0.3 ns
-# the routed lane clock spread 0.355 ns and, with the 5% early derate, missed its 0.5 ns skew.
-CTS_SKEW_WINDOW = 0.2
+# Early registers are padded to within CTS_SKEW_WINDOW of the 98th percentile, nominal, on the
+# estimate with CLOCK_WIRE_RC. The core tree's budget is 0.25 ns in a partition and 0.30 ns among
+# the top's own sinks, extracted, and the estimate scatters from the extraction by 0.03 ns.
+CTS_SKEW_WINDOW = 0.15
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
+# clock wire resistance and capacitance for balancing, per um, from the routed partition's extraction
+CLOCK_WIRE_RC = 0.8e-3 1.3e-4
+# gated branches ending this far above the 98th percentile get copies of their gate
+CLOCK_TAIL = 0.05
+CLOCK_CLONE_SINKS = 6
+CLOCK_CLONE_LOAD = 0.030
+CLOCK_CLONE_DRIVER = sg13g2_buf_8
+# each partition's core clock pin, delayed so that its latest register meets the top's 98th
+# percentile, in buffers of about 0.07 ns
+PARTITION_LATENCY = $(FLOW_BUILD)/brx_lane/views/brx_lane_latency.tcl
+PARTITION_CLOCK_CELLS = 16
+PARTITION_CLOCK_STEP = 0.07
 # In shift mode the fabric tree's port registers must lie within 1.5 ns of the mean of all port
 # registers, which are nearly all on the core tree. The estimate reads the core tree about
 # 0.4 ns later than the routed extraction, and the fabric tree's latest register rose 0.16 ns in
