@@ -301,8 +301,8 @@ flow-gds:
 	$(call stage,6_gds,6_final.gds,$(RESULTS)/6_final.hash flow/gds.py $(GDS_FILES),$(GDS_SETTINGS),$(KLAYOUT_GDS))
 
 # one session for each corner, since a model written with several loaded takes the slow clock-to-output
-ABSTRACT_RUN = for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done && \
-  sta -no_init -no_splash -exit flow/latency.tcl
+ABSTRACT_RUN = { for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done && \
+  sta -no_init -no_splash -exit flow/latency.tcl; }
 
 flow-abstract:
 	$(call stage,abstract,views/$(DESIGN).lef,$(RESULTS)/6_final.hash flow/abstract.tcl flow/latency.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),TYP_LIBS RCX_RULES,$(ABSTRACT_RUN))
