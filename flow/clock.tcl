@@ -165,12 +165,12 @@ proc pad_early {prefix window} {
 }
 
 # Each partition's clock pin is a sink with its own target. The partition's registers lie
-# between its earliest and latest latency from the pin, as its abstract stage measured them on
-# the extracted partition, so its latest register ends at the pin's arrival plus the latest
-# latency. The window's late edge is the later of the top's own 98th percentile and the latest
-# partition edge, and every pin is delayed until its partition ends there, by buffers ahead of
-# the pin and beside it. A partition that ends early would otherwise set the flat tree's early
-# edge.
+# between its earliest and latest latency from the pin, as measured on the extracted partition,
+# so its latest register ends at the pin's arrival plus the latest latency, less
+# PARTITION_LATENCY_OFFSET for the edge that the top's tree gives the pin. Each pin is delayed
+# by buffers beside it until that end meets the latest of the top's own flops, and a buffer
+# that would carry it more than PARTITION_CLOCK_STEP past is taken out again, since a late
+# partition sets the flat tree's late edge.
 proc partition_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -196,28 +196,30 @@ proc align_partition_pins {prefix} {
     if {![dict exists $arrivals $clock]} {
       continue
     }
-    set times [lsort -real [lmap {sink time} [dict get $arrivals $clock] {set time}]]
-    set edge [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+    set edge [tcl::mathfunc::max {*}[lmap {sink time} [dict get $arrivals $clock] {set time}]]
     foreach pin $pins {
-      set latest [lindex $::partition_latency([get_property $pin lib_pin_name]) 2]
-      set edge [expr {max($edge, [get_property $pin arrival_max_rise] + $latest)}]
-    }
-    foreach pin $pins {
-      set target [expr {$edge - [lindex $::partition_latency([get_property $pin lib_pin_name]) 2]}]
+      set latest [expr {[lindex $::partition_latency([get_property $pin lib_pin_name]) 2] - $::env(PARTITION_LATENCY_OFFSET)}]
+      set target [expr {$edge - $latest}]
       set location [lmap value [pin_location $pin] {expr {int($value)}}]
-      for {set cells 0} {$cells < $::env(PARTITION_CLOCK_CELLS)} {incr cells} {
-        if {[get_property $pin arrival_max_rise] >= $target - $::env(PARTITION_CLOCK_STEP) / 2} {
-          break
-        }
+      set cells 0
+      while {$cells < $::env(PARTITION_CLOCK_CELLS) && [get_property $pin arrival_max_rise] < $target} {
         incr ::balanced
         set name ${prefix}_$::balanced
         insert_buffer -buffer_cell $::env(CTS_SKEW_BUFFER) -load_pins $pin -buffer_name $name -net_name ${name}_net
+        set buffer ""
         foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
-            [$iterm getInst] setLocation {*}$location
+            set buffer [$iterm getInst]
+            $buffer setLocation {*}$location
           }
         }
         estimate_parasitics -placement
+        if {[get_property $pin arrival_max_rise] > $target + $::env(PARTITION_CLOCK_STEP)} {
+          remove_buffers [get_cells [$buffer getName]]
+          estimate_parasitics -placement
+          break
+        }
+        incr cells
         incr inserted
       }
       puts [format "%s: %.3f ns for a target of %.3f ns after %d delay buffers" [get_full_name $pin] \

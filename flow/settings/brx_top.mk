@@ -68,6 +68,9 @@ CTS_BUFFER_DISTANCE = 300
 # estimate with CLOCK_WIRE_RC. The core tree's budget is 0.25 ns in a partition and 0.30 ns among
 # the top's own sinks, extracted, and the estimate scatters from the extraction by 0.03 ns.
 CTS_SKEW_WINDOW = 0.15
+# The tree builder's macro branch reached the window SRAMs 0.2 ns ahead of the top's registers
+# (trial of release 1.3), so their clock pins are padded into the window too.
+CTS_SKEW_MACROS = 1
 CTS_SKEW_BUFFER = sg13g2_buf_4
 CLOCK_SLEW_LIMIT = 0.1
 # clock wire resistance and capacitance for balancing, per um, from the routed partition's extraction
@@ -77,9 +80,11 @@ CLOCK_TAIL = 0.05
 CLOCK_CLONE_SINKS = 6
 CLOCK_CLONE_LOAD = 0.030
 CLOCK_CLONE_DRIVER = sg13g2_buf_8
-# each partition's core clock pin, delayed so that its latest register meets the top's 98th
-# percentile, in buffers of about 0.07 ns
+# Each partition's core clock pin is delayed until its latest register meets the top's latest
+# flop, in buffers of 0.08 to 0.14 ns. In place, the partition's registers arrived OFFSET earlier
+# after its pin than the partition alone, driven as its SDC drives it, had given.
 PARTITION_LATENCY = $(FLOW_BUILD)/brx_lane/views/brx_lane_latency.tcl
+PARTITION_LATENCY_OFFSET = 0.10
 PARTITION_CLOCK_CELLS = 16
 PARTITION_CLOCK_STEP = 0.07
 # In shift mode the fabric tree's port registers must lie within 1.5 ns of the mean of all port
