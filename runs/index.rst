@@ -280,3 +280,23 @@ did not produce the figure.
      - 0
      - 1,717,972
      - :doc:`2026-12-23-release-1.2`
+   * - tree trial after release 1.2
+     - ``brx_lane``
+     - routed (db45247, second run)
+     - 1.385
+     - 0
+     - 0.016
+     - 0
+     - 0
+     - -
+     - :doc:`2026-12-24-clock-tree-trial`
+   * - tree trial after release 1.2
+     - ``brx_top``
+     - GDS (db45247), flat core skew 1.035 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`2026-12-24-clock-tree-trial`

@@ -37,7 +37,7 @@ Timing is extracted, with 5% OCV and the locked uncertainties.
 | In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | release 1.2, check-latency |
 | Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | release 1.2 (bench) |
 | Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | release 1.2 (bench) |
-| Differential delay per group at 25 Mb/s | 1 ms | 59 cells in flight against 128 window slots, by the budget in `doc/spec.rst` (Buffering); no bench run applies 1 ms at 25 Mb/s | - |
+| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost, longest wait 1,000.4 us; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | `make check-diffdelay` on the RTL of release 1.2 |
 | Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,053 / 48,633 / 100,809 | release 1.2 |
 | Cells, placed and routed (partition / top) | - | 19,498 / 86,073 | release 1.2 |
 | SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | release 1.2 (sign-off `macros`) |
@@ -85,18 +85,17 @@ pass sign-off.
 The block is therefore not fully signed off. One miss is open (in
 `signoff/pending`):
 
-- Flat core clock skew 1.062 ns against 0.8 ns (insertion 4.080 ns, met).
-  The earliest sink is a partition register on the early edge (3.018 ns),
-  the latest an AAL5 engine's gated register (4.080 ns), and the 5% derates
-  add 0.317 ns to the 0.745 ns spread of the late arrivals. Three
-  different attempts have not closed it: the closure run's trunk and
-  clock-gate changes (0.938 ns, the best figure), the second closure run's
-  regrouped fanout split and 0.2 ns window (1.167 ns), and padding the
-  partition's SRAM clock pins into the window (1.062 ns, this release). What
-  remains is in the top's tree: engine 0's gated registers form a tail
-  0.35 ns above the top's 98th percentile, and the partitions' registers
-  arrive ahead of the top's, since the tree stage does not pad the
-  partition pins into its window.
+- Flat core clock skew 1.062 ns against 0.8 ns in release 1.2 (insertion
+  4.080 ns, met). A fourth attempt, the tree trial after release 1.2
+  (`runs/2026-12-24-clock-tree-trial.rst`), built the core tree to the
+  corrected budget: gate copies for late gated branches, balancing on a
+  measured clock wire, a 0.15 ns window and partition pin targets. The
+  top's own sinks came within 0.352 ns and lost their tail, and the
+  partition's own spread fell to 0.252 ns, but the partitions' pins were
+  carried past the top's latest flop, so the flat figure is 1.035 ns. The
+  flow now stops each pin at the top's latest flop and pads the top's
+  SRAMs; that has not been routed, and the trim on the routed top is not
+  yet in the flow. Release 1.3 has not been built.
 
 The lane clock trees, which missed by 1 ps in release 1.1, pass at
 0.389 to 0.390 ns.
@@ -153,8 +152,10 @@ Other targets:
 | `make model` | the two Murphi models of the sequence window (outside CI) |
 | `make lane`, `make top` | each level through every stage to GDS, a stage again only when its inputs changed |
 | `make signoff` | every level from a clean build to GDS, `signoff run` at both levels, then every own check; writes `build/signoff/own_checks.txt` with each check's result and the run's duration |
+| `make release` | every level from a clean build to GDS, `signoff run --record` and then `--release` at each level, the hand-off and every own check, each into its own folder under `build/signoff/`; writes `build/release.txt` with each verdict and the run's duration |
 | `make handoff` | the hand-off views and reports above, from the sign-off build |
 | `make check-latency` | in-order cell latency on the RTL, inside a frame and at end of frame, against 20 core cycles |
+| `make check-diffdelay` | the bench's `diffdelay` run: one group at 25 Mb/s with 1.0 ms and then 1.2 ms of differential delay between two lanes (about 5 ms simulated, so outside the sign-off's bench runs) |
 | `make check-xprop` | four-state reset simulation in Icarus: no control output unknown after each reset |
 | `make check-scan` | scan shift through every chain of a level's final netlist (`SCAN_LEVEL=brx_top` for the top) |
 | `make check-gray` | every Gray pointer bus: datapath and spread with clocks, both corners, flat at the top |
