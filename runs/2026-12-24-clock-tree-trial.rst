@@ -162,6 +162,9 @@ one buffer further at global route, so they end 0.33 ns after the top's
 latest flop and set N_max at 3.914 ns, over 3.7 ns. The flat figure is
 1.035 ns (1.062 ns in release 1.2).
 
+.. image:: brx_top_tree_trial.png
+   :alt: the trial's routed top, the four partitions along the south edge under the strip
+
 Changes that follow
 -------------------
 
