@@ -52,7 +52,7 @@ set_output_delay {*}$core_outside -max 4.0 $core_chains_out
 # raw resets into their synchronizers
 set lane_reset_synchronizers [get_cells {u_lane_reset.stage* u_buffer_core_reset.stage*}]
 set core_reset_synchronizers [get_cells {u_core_reset.stage* u_lane_reset.stage* u_buffer_core_reset.stage*}]
-# lane_rst_n asserts asynchronously in both buffer sides: its path is bounded and has no hold check
+# lane_rst_n asserts asynchronously on the write side and enters the read side's synchronizer as data: bounded, no hold check
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports lane_rst_n] -to $lane_reset_synchronizers
 set_false_path -hold -from [get_ports lane_rst_n] -to $lane_reset_synchronizers
 # core_rst_n asserts asynchronously in the core domain and both buffer sides: bounded, no hold check
@@ -70,6 +70,3 @@ set_false_path -hold -from $write_gray -to $write_gray_sync
 # the read pointer crosses to lane_clk in Gray code: bounded the same way, no hold check
 set_max_delay 5.0 -ignore_clock_latency -from $read_gray -to $read_gray_sync
 set_false_path -hold -from $read_gray -to $read_gray_sync
-
-# the read side's reset reaches the parser through a synchronizer of the same clock; it is held to the crossings' bound and keeps its hold check
-set_max_delay 5.0 -ignore_clock_latency -from [get_cells u_eb.read_live*] -to [get_cells u_parser.u_flush_sync.stage1*]

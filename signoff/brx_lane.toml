@@ -94,7 +94,7 @@ reason = "elastic buffer pointers in Gray code, one bit changing per step, into 
 scheme = "reset"
 from = ["lane_rst_n"]
 modes = ["func"]
-reason = "the lane reset asserts asynchronously and is released through a two-stage synchronizer in each domain it clears"
+reason = "the lane reset asserts asynchronously on the write side of the elastic buffer and is released there through a two-stage synchronizer of lane_clk; into the core domain it enters only as data of a two-stage synchronizer of core_clk, whose output resets the read side on both edges"
 
 [[crossing]]
 scheme = "reset"

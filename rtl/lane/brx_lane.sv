@@ -52,6 +52,7 @@ module brx_lane #(
     logic core_rst_sync_n;
     logic buffer_rst_raw_n;
     logic buffer_lane_rst_n;
+    logic lane_rst_core_n;
     logic buffer_core_rst_n;
 
     assign buffer_rst_raw_n = lane_rst_n & core_rst_n;
@@ -70,12 +71,19 @@ module brx_lane #(
         .rst_sync_n (buffer_lane_rst_n)
     );
 
-    reset_sync u_buffer_core_reset (
-        .clk        (core_clk),
-        .rst_n      (buffer_rst_raw_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (buffer_core_rst_n)
+    // the lane reset reaches the read side through core_clk flops on both edges, so that the
+    // parser sees the read side change only at its own edges, and it is held low for at least
+    // 60 ns, so that the write side is still in reset when the read side enters it
+    synchronizer #(
+        .WIDTH (1)
+    ) u_buffer_core_reset (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (lane_rst_n),
+        .q     (lane_rst_core_n)
     );
+
+    assign buffer_core_rst_n = scan_mode ? buffer_rst_raw_n : lane_rst_core_n;
 
     // lane side
     logic        write_valid;

@@ -60,20 +60,10 @@ module cell_parser (
         NO_PAGE
     } verdict_t;
 
-    // buffer flush, which clears the buffer's read side asynchronously
-    logic buffer_live_sync;
+    // buffer flush, while the buffer's read side is held in reset
     logic flush;
 
-    synchronizer #(
-        .WIDTH (1)
-    ) u_flush_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (buffer_live),
-        .q     (buffer_live_sync)
-    );
-
-    assign flush = ~buffer_live_sync;
+    assign flush = ~buffer_live;
 
     // word fields
     logic [7:0] data;
@@ -153,6 +143,8 @@ module cell_parser (
     logic        corrected_eof;
     logic        corrected_clp;
     logic        corrected_oam;
+    logic        corrected_idle;
+    logic        received_idle;
     logic        idle;
     logic        hec_pass;
     logic        engine;
@@ -169,11 +161,15 @@ module cell_parser (
         .sid       (corrected_sid),
         .eof       (corrected_eof),
         .clp       (corrected_clp),
-        .oam       (corrected_oam)
+        .oam       (corrected_oam),
+        .idle      (corrected_idle)
     );
 
-    assign idle           = header[39:16] == '0 && header[15:9] == '0;
+    // a header idle as received is dropped ahead of the HEC check, one that the
+    // HEC corrects to the idle pattern after it
+    assign received_idle  = header[39:9] == '0;
     assign hec_pass       = !hec_error || (correct_enable && !lookup_detect && hec_single);
+    assign idle           = received_idle || (lookup_enable && hec_pass && corrected_idle);
     assign engine         = lookup_group[0];
     assign page_available = page_valid || page_ready;
     assign wants_page     = !idle && lookup_enable && hec_pass && !at_limit[engine];
@@ -201,6 +197,7 @@ module cell_parser (
     // decision registers
     logic header_error;
     logic header_corrected;
+    logic header_idle;
     logic decision_clk;
 
     clock_gate u_decision_gate (
@@ -214,6 +211,7 @@ module cell_parser (
         verdict          <= verdict_next;
         header_error     <= hec_error;
         header_corrected <= hec_error && hec_pass;
+        header_idle      <= received_idle;
         cell_sid         <= corrected_sid;
         cell_group       <= lookup_group;
         cell_eof         <= corrected_eof;
@@ -225,7 +223,8 @@ module cell_parser (
     logic cell_end;
     logic abandon;
 
-    assign cell_end = accept && payload_byte && last_byte;
+    // a start-of-cell or framing word ends the cell it cuts, and is never its byte
+    assign cell_end = accept && payload_byte && last_byte && !start && !framing;
     assign abandon  = flush && in_cell;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -310,7 +309,7 @@ module cell_parser (
     logic        word_done;
     logic        assembly_clk;
 
-    assign pack      = accept && payload_byte && storing;
+    assign pack      = accept && payload_byte && storing && !start && !framing;
     assign word_done = pack && payload_count[2:0] == 3'd7;
 
     clock_gate u_assembly_gate (
@@ -369,7 +368,7 @@ module cell_parser (
     logic hec_stage;
 
     assign parity_drop = parity_seen || parity_error;
-    assign hec_stage   = cell_end && !parity_drop && verdict != IDLE && verdict != UNKNOWN;
+    assign hec_stage   = cell_end && !parity_drop && !header_idle && verdict != UNKNOWN;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -5,7 +5,8 @@ module hec_check (
     output logic [11:0] sid,
     output logic        eof,
     output logic        clp,
-    output logic        oam
+    output logic        oam,
+    output logic        idle
 );
 
     // bit 39 is the first bit on the line, bits 7:0 are the HEC byte
@@ -42,5 +43,8 @@ module hec_check (
     assign oam    = header[11] ^ flip[11];
     assign eof    = header[9] ^ flip[9];
     assign clp    = header[8] ^ flip[8];
+
+    // idle or unassigned after correction: bytes 0 to 2 and bits 7:1 of byte 3 zero
+    assign idle = (header[39:9] ^ flip[39:9]) == '0;
 
 endmodule
