@@ -6,8 +6,9 @@ Rows R1 to R11 are the faults that the review showed, each with a failing
 case. Rows S1 to S5 are further faults of the plan, fixed in the
 specification. Rows M1 to M3, P1 and P2 are the counterexamples that the
 protocol models found while the specification was written, row A1 is a
-fault that a bench run found in the RTL, and row A2 one that gate-level
-simulation found. Bench runs are those listed under
+fault that a bench run found in the RTL, row A2 one that gate-level
+simulation found, and row A3 one that a crossing analysis of the RTL
+found. Bench runs are those listed under
 Verification in the specification, and checks are the project's own scripts
 listed there.
 
@@ -227,6 +228,23 @@ listed there.
      - Those clock gates open while their domain is in reset, as the
        partition's already did.
      - gate-level simulation of ``signoff run`` with random power-up values
+   * - A3
+     - A lane reset asserted close to a ``core_clk`` edge at which the parser
+       accepts a byte cleared the read side's queue and head asynchronously
+       under the parser's registers, which only the core reset clears. They
+       could settle to a mix of old and new inputs, so a cell was announced
+       with its sixth payload word unwritten, or completed with a wrong last
+       byte.
+     - high
+     - The read side is reset through a two-stage synchronizer of
+       ``lane_rst_n`` in ``core_clk``, on both edges, cleared at once by
+       ``core_rst_n``. The parser takes the read side's live level as a
+       ``core_clk`` register and acts on it as a synchronous clear. The write
+       side resets at once, and the lane reset's 60 ns minimum keeps it in
+       reset until the read side has entered it.
+     - crossing check of ``signoff run`` (the partition's reset entry for
+       ``lane_rst_n`` names a synchronizer input), bench run ``resets`` (a
+       lane reset at every byte position of a cell)
 
 The budget read found these sound: the one-cycle CRC-32 step with its 8:1
 group-context select (about 6 ns of 9.7), the pin counts on the partition

@@ -578,9 +578,13 @@ Resets
 ------
 
 Each clock domain has an active-low reset port. Each may be asserted at any
-time, independently of the others, and must be free of glitches and held low
-for at least 60 ns, three cycles of the slowest clock, so that the
-synchronizers of the other domains see it.
+time, independently of the others, and must be free of glitches. Every
+reset except ``fabric_rst_n`` must be held low for at least 60 ns, three
+cycles of the slowest clock, so that the synchronizers of the other domains
+see it. A lane reset reaches the read side of its elastic buffer through a
+two-stage synchronizer of ``core_clk``, and this minimum also keeps the
+write side in reset until the read side has entered it. ``fabric_rst_n``
+must be held low for at least one ``fabric_clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +602,8 @@ synchronizers of the other domains see it.
      - lane N's receiver and both sides of its elastic buffer, and a cell
        that the parser had partly read (dropped and counted)
      - at any time, released inside the partition two ``laneN_clk`` edges
-       after the pin rises
+       after the pin rises, and at the buffer's read side two ``core_clk``
+       edges after it
    * - ``fabric_rst_n``
      - the AHB slave and the register bridge's fabric half at once, and the
        bridge's core-half control through its synchronizer, abandoning an
@@ -620,7 +625,7 @@ at every flop that it clears. While the reset is low the slave drives
 ``ahb_hreadyout`` high, so the block's reset never holds the chip's bus.
 The slave samples an address phase from the first ``fabric_clk`` edge after
 the release. The bridge's core half leaves its synchronized copy of
-the reset up to about 60 ns after the release. A transfer taken before that
+the reset up to about 50 ns after the release. A transfer taken before that
 waits in its data phase, with ``ahb_hreadyout`` low, and then completes.
 The chip therefore needs no special wiring of ``ahb_hready`` and no wait
 after the release.
@@ -803,4 +808,9 @@ Known limits
 - A lane clock that stops inside a cell leaves the partial cell in the
   elastic buffer until the next cell starts or the lane is reset, and the
   cell is then dropped as a framing error.
+- A complete cell needs three ``laneN_clk`` edges after the edge that takes
+  its last byte at the pins to reach the core side. If the clock stops
+  sooner, the cell stays in the partition's input stages until the clock
+  runs again, and it is dropped as a framing error if the lane is reset
+  meanwhile, as it must be while the transceiver has no stable clock.
 - ``ENGINE_MAX_DELAY`` and the descriptor times wrap at 65,536 us.

@@ -217,8 +217,11 @@ Frame streams
 Each stream is AXI4-Stream. A word is transferred in a cycle with both
 ``tvalid`` and ``tready`` high, and ``tdata``, ``tkeep``, ``tlast``, ``tid``
 and ``tuser`` are held while ``tvalid`` is high and ``tready`` is low. Groups
-``g`` with ``g[0] = M`` leave on stream M, and words of different groups
-interleave at cell boundaries: ``tid`` names the group of every word.
+``g`` with ``g[0] = M`` leave on stream M. Words of different groups
+interleave only at cell boundaries, which lie after 5 + 6k words of a frame
+(k = 0, 1, ...) and after its last word, because the engine holds back the
+last word of each cell until the group's next cell. ``tid`` names the group
+of every word.
 
 A frame is the AAL5 CPCS payload alone. The pad and the eight-byte trailer
 are removed. ``tkeep`` is all ones except on the last word, where it has
@@ -387,8 +390,8 @@ Top registers
      - ``GROUP_STATE``
      - RO
      - 0
-     - bits 11:0 next expected SID ``E(g)``, bit 16 enabled, bit 17 cells
-       waiting, bit 18 scrubbing, bit 19 ``E(g)`` set
+     - bits 11:0 next expected SID ``E(g)``, bit 16 enabled, bit 17 the
+       group waits (see Loss timer), bit 18 scrubbing, bit 19 ``E(g)`` set
    * - 0x204 + 0x20 g
      - ``GROUP_DELIVERED``
      - counter
@@ -419,6 +422,8 @@ Top registers
      - counter
      - 0
      - cells that arrived for a disabled or scrubbing group
+
+Bits outside a register's fields read zero and ignore writes.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -526,18 +531,22 @@ Offsets are word offsets inside the lane window (byte address 0x800 + 0x200 N
      - cells of pair p dropped for a parity error
 
 Pair registers exist for p = 0 to ``N_PAIRS`` - 1. Every other word of the
-lane window reads zero and ignores writes.
+lane window, and every bit outside a register's fields, reads zero and
+ignores writes.
 
 Cell handling in a lane
 -----------------------
 
 The lane drops, in this order of precedence, and counts once: a cell with a
 framing error; a cell with a parity error (also counted for its pair when
-the pair exists); an idle or unassigned cell (header bytes 0 to 2 zero and
-byte 3 bits 7:1 zero); a cell of an unknown or disabled pair; a cell with an
-uncorrectable HEC; a cell that finds no page. The HEC is the CRC-8 of ITU-T
-I.432.1 (generator x^8 + x^2 + x + 1, result XOR 0x55) over header bytes 0 to
-3.
+the pair exists); a cell whose header is idle or unassigned as received
+(header bytes 0 to 2 zero and byte 3 bits 7:1 zero); a cell of an unknown or
+disabled pair; a cell with an uncorrectable HEC; a cell whose header the HEC
+corrects to the idle or unassigned pattern; a cell that finds no page. A cell
+dropped ahead of the HEC check (framing, parity, a header idle as received,
+an unknown or disabled pair) leaves its pair's HEC state and
+``PAIR_HEC_ERRORS`` unchanged. The HEC is the CRC-8 of ITU-T I.432.1
+(generator x^8 + x^2 + x + 1, result XOR 0x55) over header bytes 0 to 3.
 
 Each pair has the I.432.1 header error control state. A pair starts in
 correction mode. In correction mode a single-bit error is corrected, counted
@@ -545,10 +554,17 @@ in ``CNT_HEC_CORRECTED`` and moves the pair to detection mode, and a
 multi-bit error drops the cell and moves it to detection mode. In detection
 mode every errored header drops its cell, and a correct header returns the
 pair to correction mode. With ``LANE_CTRL[0]`` clear every errored header is
-dropped. Writing ``PAIR_CFG`` returns the pair to correction mode.
+dropped, and the pair's correction and detection state still follows each
+header that reaches the HEC check. A header that the HEC corrects to the
+idle or unassigned pattern is an idle cell, counted in ``CNT_IDLE``, and its
+correction is counted and moves the pair's state as for any other header.
+Writing ``PAIR_CFG`` returns the pair to correction mode.
 
 A stored cell takes one page. Its engine is ``group[0]``. A page is refused
-when none is free or when the engine already holds its ``PAGE_LIMIT``.
+when none is free or when the engine already holds its ``PAGE_LIMIT``. The
+page is taken or refused once the cell's header has been read, so a page
+freed, or a ``PAGE_LIMIT`` changed, later in that cell does not change the
+outcome.
 
 Partition ports
 ---------------
@@ -744,10 +760,12 @@ It is chosen when the group starts to wait: the nearest stored cell after
 the head, or, when no cell is stored, the first cell discarded beyond the
 window. The reference time is that cell's arrival time at the top. Arrival
 times are kept in the window in units of 64 us, and a time read back from
-the window is taken as the last microsecond of its unit. When the reference
-time is at least ``TIMEOUT`` microseconds old, the head SID is declared
-lost: ``GROUP_LOST`` counts it, ``E(g)`` advances, and the engine marks the
-group's open frame as lost. The reference is kept while its cell still
+the window is taken as the last microsecond of its unit. Ages count whole
+microseconds of ``time_us``. When the reference's age reaches ``TIMEOUT``,
+the head SID is declared lost: ``GROUP_LOST`` counts it, ``E(g)`` advances,
+and the engine marks the group's open frame as lost. A loss can therefore
+come up to 1 us before the reference is ``TIMEOUT`` old, and for a stored
+reference up to 64 us after it. The reference is kept while its cell still
 waits, even when a nearer cell arrives later, so a run of missing SIDs is
 stepped over at one SID per step.
 
@@ -768,10 +786,12 @@ Enable and disable
 Writing 0 to a group's enable bit starts a scrub: each stored cell of the
 group is discarded by a command to its lane, the timer and the beyond-window
 state are cleared, the engine closes the group's open frame with the lost
-flag, and arrivals for the group are discarded. A write of 1 to the bit
-while the group is scrubbing is ignored, so the bit reads 1 again only when
-it is written to 1 after the scrub has ended (``GROUP_STATE`` bit 18 shows
-the scrub). The first arrival after an enable sets ``E(g)``.
+flag, and arrivals for the group are discarded. A lost mark that waits with
+no frame open is dropped, so the first frame after the group is enabled
+again is not marked. A write of 1 to the bit while the group is scrubbing is
+ignored, so the bit reads 1 again only when it is written to 1 after the
+scrub has ended (``GROUP_STATE`` bit 18 shows the scrub). The first arrival
+after an enable sets ``E(g)``.
 
 Resets
 ------
@@ -788,14 +808,17 @@ the pins reset the logic directly.
      - What it does
    * - lane N
      - Lane N's receiver and both sides of its elastic buffer are reset.
-       Bytes on lane N are ignored until two lane clocks after release. A
-       cell that was partly read by the parser is dropped and counted in
-       ``CNT_FRAMING``. Cells already stored are delivered as usual.
+       The read side enters the reset two ``core_clk`` edges after the pin
+       falls, and the parser goes on reading it until then. Bytes on lane N
+       are ignored until two lane clocks after release. A cell that was
+       partly read by the parser is dropped and counted in ``CNT_FRAMING``.
+       Cells already stored are delivered as usual.
    * - core
      - Every core register of the top and the lanes returns to its reset
        value: all groups disabled, windows empty with no discard commands,
        pages all free, counters zero. Every elastic buffer is flushed on
-       both sides. Both streams drop ``tvalid`` at once, so a frame in
+       both sides, and bytes on every lane are ignored until two lane clocks
+       after release. Both streams drop ``tvalid`` at once, so a frame in
        progress is cut off without ``tlast``. An AHB access in progress, or
        one started while the core domain is in reset, ends with ERROR.
    * - fabric

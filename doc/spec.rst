@@ -187,27 +187,38 @@ Each domain has its own raw active-low reset (``core_rst_n``,
 ``fabric_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``, and ``lane_rst_n`` and
 ``core_rst_n`` at a partition). Each level synchronizes its resets in a
 ``reset_sync`` of the domain's clock, which asserts at once and releases
-after two flops. The fabric domain is the exception: ``fabric_rst_n`` is the
-bus's HRESETn, released on a ``fabric_clk`` edge, and clears its flops
-directly. With ``scan_mode`` high the synchronizers are bypassed, so the
-tester controls each reset from its pin. What a reset of one domain alone
-does at the ports is given in the Interface chapter under Resets. The
-mechanisms behind it are these.
+after two flops. There are two exceptions. ``fabric_rst_n`` is the bus's
+HRESETn, released on a ``fabric_clk`` edge, and clears its flops directly.
+The lane reset reaches the read side of its elastic buffer through a
+two-stage synchronizer of ``core_clk``, so it asserts there on the second
+``core_clk`` edge after the pin falls (see Elastic buffer). With
+``scan_mode`` high the synchronizers are bypassed, so the tester controls
+each reset from its pin. What a reset of one domain alone does at the ports
+is given in the Interface chapter under Resets. The mechanisms behind it are
+these.
 
 Elastic buffer
    A reset moves a Gray pointer by many bits at once, and no synchronizer on
    the other side may sample that move. Either domain's reset therefore
-   resets both sides of the buffer, from the AND of the two raw resets. The
-   lane side (the receiver, the write pointer and its synchronizer) takes it
-   through a ``reset_sync`` of the lane clock, and the read side (the read
-   pointer and its synchronizer) through a ``reset_sync`` of the core clock.
-   Both pointers go to zero when either reset asserts, while both sides are
-   held, and each side is released on its clock. The receiver then
-   ignores bytes until the next start-of-cell byte, so a flush never splits
-   a cell. The parser sees the read side's reset through a two-flop
-   synchronizer and acts on it as a synchronous clear, because the rest of
-   the core domain keeps running. It drops its partial cell, returns its
-   page and counts it in ``CNT_FRAMING``.
+   resets both sides of the buffer. The lane side (the receiver, the write
+   pointer and the read pointer's synchronizer) takes the AND of the two raw
+   resets through a ``reset_sync`` of the lane clock, so either reset clears
+   it at once. The read side (the read pointer, the write pointer's
+   synchronizer and the three-word output queue) is reset by a two-stage
+   synchronizer of ``lane_rst_n`` in the core clock, on both edges, which
+   ``core_rst_n`` clears at once. The parser reads the output queue through
+   logic, and a clear between two core edges could leave the parser's
+   registers with a mix of old and new inputs. Through the synchronizer the
+   read side changes only just after a core edge, and a lane reset reaches
+   it on the second edge after the pin falls. The lane reset's minimum width
+   (see Resets in the Integration notes) keeps the write side in reset until
+   then, so both pointers are zero while both sides are held. Each side is
+   released on its own clock. The receiver then ignores bytes until the next
+   start-of-cell byte, so a flush never splits a cell. The parser takes the
+   read side's live level, a ``core_clk`` register, with no synchronizer of
+   its own, and acts on it as a synchronous clear, because the rest of the
+   core domain keeps running. It drops its partial cell, keeps its page for
+   the next cell and counts the drop in ``CNT_FRAMING``.
 
 Register bridge
    The other domain's reset reaches each half of ``csr_bridge`` through a
@@ -456,9 +467,12 @@ The time of a stored reference comes from the window in 64 us units and is
 taken as the last microsecond of its unit. With the current time ``t`` in
 microseconds and ``k = (floor(t / 64) - u) mod 64`` for a stored unit ``u``,
 the age is zero for ``k = 0`` and ``(k - 1) x 64 + (t mod 64) + 1``
-otherwise. A loss is therefore declared from 0 to 63 us after the reference
-is ``TIMEOUT`` old, never earlier. Ages reach 4,032 us at most, so
-``TIMEOUT`` must not exceed 4,032. A cell that has waited more than
+otherwise. Because ``t`` and the beyond-window time are whole microseconds,
+the age can reach ``TIMEOUT`` when the reference is a fraction over
+``TIMEOUT`` - 1 us old, and a stored reference taken as the last microsecond
+of its unit can make the loss up to 63 us later. The resulting bounds are
+given in the Interface chapter under Loss timer. Ages reach 4,032 us at
+most, so ``TIMEOUT`` must not exceed 4,032. A cell that has waited more than
 4,096 us, which only a stalled stream can cause, looks younger than it is.
 That can delay a loss by up to 4,096 us but never brings one forward.
 
@@ -648,6 +662,15 @@ its word 0 is loaded in cycle 17. The limit is 20, and the three cycles left
 are kept for stages that timing closure may need. Each such stage is added
 to this table with its reason.
 
+At the ports, cycle 0 follows the last byte by three lane clocks and three
+to four core cycles. The lane clock edge that takes the byte at the pins
+(L0) is followed by the buffer write at L2 and the write pointer's Gray
+register at L3. The pointer passes the two-flop synchronizer on the first
+two ``core_clk`` edges after L3, the word is read on the third and queued on
+the fourth, and cycle 0 starts at that fourth edge. That is 90 to 100 ns
+after L0 at the nominal clocks in simulation. A synchronizer stage that
+resolves late adds one core cycle.
+
 Buffering
 ~~~~~~~~~
 
@@ -801,14 +824,20 @@ Clock-domain crossings
      - core
      - held in the SRAM, qualified by the write pointer
      - SRAM
-   * - either reset, at the buffer's pointer logic
-     - lane and core
-     - ``reset_sync`` of the receiving clock
+   * - either reset, at the buffer's write side
+     - lane
+     - ``reset_sync`` of the lane clock on the AND of both resets
+     - 5.0 ns
+   * - lane reset, at the buffer's read side
+     - core
+     - two-flop synchronizer on both edges, cleared at once by the core
+       reset
      - 5.0 ns
    * - read side's reset, at the parser
      - core
-     - two-flop synchronizer, synchronous clear
-     - 5.0 ns
+     - none, the read side's live level is a ``core_clk`` register, taken as
+       a synchronous clear
+     - one core cycle
    * - bridge request, acknowledge, other side's reset
      - fabric and core
      - two-flop synchronizer
@@ -1126,9 +1155,9 @@ on the block's ports (see Top-level ports in the Interface chapter). No chain
 mixes clocks. In shift mode ``scan_clk`` reaches each tree with that tree's
 insertion, so a chain that crossed from a 2.7 ns tree to a 5.1 ns tree would
 need hold fixing for the difference. Each ``clock_gate`` takes ``scan_en`` as
-its test enable, so the gates are open while shifting. Each ``reset_sync`` is
-bypassed while ``scan_mode`` is high, so the tester drives each reset from
-its pin. The core chains of a level are balanced. Chain lengths come from the
+its test enable, so the gates are open while shifting. Each ``reset_sync``,
+and the read side's synchronizer of the lane reset, is bypassed while
+``scan_mode`` is high, so the tester drives each reset from its pin. The core chains of a level are balanced. Chain lengths come from the
 scan insertion run.
 
 At the top, ``scan_mode`` and ``scan_en`` each have a buffer at their port
@@ -1186,10 +1215,10 @@ larger than the 64 us unit of stored times. Each run is selected by
        ``FIGURE burst_cycles_per_word`` (stream cycles over backlog words,
        at most 1.0), activity for power
    * - ``resets``
-     - each lane reset alone in mid-cell, fabric resets cutting top and lane
-       register writes and lane reads, an access on each of the first four
-       fabric edges after a release, a core reset in mid-frame during a lane
-       register read
+     - each lane reset alone in mid-cell and at every byte position of a
+       cell, fabric resets cutting top and lane register writes and lane
+       reads, an access on each of the first four fabric edges after a
+       release, a core reset in mid-frame during a lane register read
      - partial cell dropped and counted, other lanes unaffected, a cut write
        done whole or not at all, no stale acknowledge taken, ERROR during
        the core reset, every register at its reset value, pages back to 256,
@@ -1267,7 +1296,8 @@ larger than the 64 us unit of stored times. Each run is selected by
        its default
      - at 1.0 ms every cell delivered in order, none lost or dropped, each
        lane 0 cell read as its head arrives; at 1.2 ms every lane 2 SID
-       declared lost 1,100 to 1,164 us after the next SID arrived and its
+       declared lost 1,099 to 1,165 us (``TIMEOUT`` - 1 to ``TIMEOUT`` + 65)
+       after the next SID arrived and its
        cell counted late; frames, ``PAGES_HELD0``, ``GROUP_STATE``,
        ``ENGINE_MAX_DELAY`` and every counter against the reference model
 
@@ -1294,10 +1324,11 @@ signoff/brx_top.toml`` at commit bf9ad76, with the first nine runs.
      - 32.6
 
 The two latency figures count core cycles from the lane clock edge that
-takes a frame's last byte at the lane pins, so they include the elastic
-buffer and its synchronizers. The 20-cycle budget starts at the elastic
-buffer's output (see Latency) and is measured by the latency check, which
-has not been run yet.
+takes a cell's last byte at the lane pins, the frame's first cell for
+``lane_to_first_word_cycles`` and its last cell for
+``lane_to_tlast_cycles``, so they include the elastic buffer and its
+synchronizers. The 20-cycle budget starts at the elastic
+buffer's output (see Latency) and is measured by ``make check-latency``.
 
 The ``diffdelay`` run simulates 5.2 ms, and the runs that sign-off and the
 mutant draws repeat must take 40 s together, so it is not among the bench's
