@@ -812,7 +812,11 @@ the pins reset the logic directly.
        falls, and the parser goes on reading it until then. Bytes on lane N
        are ignored until two lane clocks after release. A cell that was
        partly read by the parser is dropped and counted in ``CNT_FRAMING``.
-       Cells already stored are delivered as usual.
+       Cells already stored are delivered as usual. The parser reads a byte
+       about five lane clocks after the pins take it, so a cell of which the
+       pins had taken fewer than six bytes can be dropped with no count, and
+       a cell whose last byte they took less than six lane clocks before the
+       reset is either stored or dropped and counted, never both.
    * - core
      - Every core register of the top and the lanes returns to its reset
        value: all groups disabled, windows empty with no discard commands,

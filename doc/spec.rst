@@ -1224,10 +1224,13 @@ larger than the 64 us unit of stored times. Each run is selected by
        the core reset, every register at its reset value, pages back to 256,
        the same SIDs sent again after the core reset all delivered
    * - ``errors``
-     - parity, framing, short and long cells, HEC single and multi-bit
-       errors in both HEC modes, idle and unassigned cells, unknown and
+     - parity, framing, short and long cells, cells cut by the next
+       start-of-cell byte after 6 to 52 bytes, HEC single and multi-bit
+       errors in both HEC modes, idle and unassigned cells, idle and
+       unassigned headers with one bit of bytes 0 to 3 inverted, unknown and
        disabled pairs, idle gaps inside cells
-     - lane and pair counters, order of precedence, no faulty cell stored
+     - lane and pair counters, order of precedence, no faulty cell stored,
+       the cut cell's SID lost, each pair's HEC mode after every header
    * - ``order``
      - duplicates, late and beyond-window cells, periodic losses, a gap of
        210 SIDs, the low-rate case (one cell every 212 us with odd SIDs

@@ -18,6 +18,7 @@ module brx_lane_driver #(
   int position;
   int length;
   int gap_left;
+  int lead_left;
   int stray_left;
   int since_release;
   bit hit;
@@ -52,6 +53,7 @@ module brx_lane_driver #(
           position = 0;
           length = (entry.truncate > 0) ? entry.truncate : CELL_BYTES;
           gap_left = entry.gap;
+          lead_left = entry.lead;
           stray_left = entry.stray;
           hit = 0;
           taken_before_hit = 0;
@@ -66,6 +68,9 @@ module brx_lane_driver #(
         lane_busy[LANE] = lane_queue[LANE].size() != 0;
         if (lane_idle_counting)
           lane_idle_clocks[LANE]++;
+      end else if (position == 0 && lead_left > 0) begin
+        drive_idle();
+        lead_left--;
       end else if (position == 20 && gap_left > 0) begin
         drive_idle();
         gap_left--;
@@ -112,7 +117,9 @@ module brx_lane_driver #(
       entry.outcome = LANE_RESET;
     end else if (hit) begin
       entry.outcome = LANE_RESET;
-      if (taken_before_hit >= 5) begin
+      // the parser reads a byte four to five lane clocks after the pins take
+      // it, so a cell cut after fewer than six bytes may go uncounted
+      if (taken_before_hit >= 6) begin
         exp_framing_min[LANE]++;
         exp_framing_max[LANE]++;
       end else if (taken_before_hit > 0) begin

@@ -784,6 +784,137 @@ module brx_tb;
       fail($sformatf("bench: cell after the lane %0d reset was not in the ignore window", lane));
   endtask
 
+  int reset_after_clocks[$] = '{0, 1, 2, 3, 4, 5, 6};
+  string reset_cut_stored[LANES];
+
+  // the reset lands before byte position, or clocks lane clocks after the
+  // last byte and phase_ns after a core edge, where the cell may be stored or
+  // dropped but not both
+  task automatic lane_reset_at(input int lane, input int position, input int clocks, input real phase_ns,
+                               input bit ignored, inout logic [31:0] stored_seen, inout logic [31:0] framing_seen);
+    brx_cell cells[$];
+    brx_cell cut;
+    brx_cell next;
+    logic [31:0] value;
+    logic [31:0] stored_now;
+    logic [31:0] framing_now;
+    int model_stored = exp_stored[lane];
+    int model_framing_min = exp_framing_min[lane];
+    int model_framing_max = exp_framing_max[lane];
+    int stored;
+    int framing;
+    int resp;
+    int group = lane;
+    string where;
+
+    // cut cell
+    segment(group, $urandom_range(40, 1), cells);
+    cut = cells[0];
+    place_front(cut, lane, group, 0.0);
+    lane_held_idle[lane] = 0;
+    do begin
+      lane_negedge(lane);
+      #0.5;
+    end while (lane_current[lane] != cut);
+    lane_held_idle[lane] = 1;
+    if (clocks < 0) begin
+      where = $sformatf("before byte %0d", position);
+      repeat (position)
+        lane_edge(lane);
+      #(1.0 + 2.0 * (position % 5));
+    end else begin
+      where = $sformatf("%0d lane clocks after the last byte, %0.1f ns after a core edge", clocks, phase_ns);
+      repeat (CELL_BYTES + clocks)
+        lane_edge(lane);
+      @(posedge core_clk);
+      #(phase_ns);
+    end
+    lane_rst_n[lane] = 0;
+    #(60.5 + 20.0 * (position % 3));
+    while (lane_current[lane] != null)
+      lane_edge(lane);
+
+    // first cell after the release
+    cells.delete();
+    segment(group, $urandom_range(40, 1), cells);
+    next = cells[0];
+    place_front(next, lane, group, 0.0);
+    lane_edge(lane);
+    if (ignored)
+      lane_held_idle[lane] = 0;
+    #3;
+    lane_rst_n[lane] = 1;
+    if (!ignored) begin
+      repeat (2)
+        lane_edge(lane);
+      lane_held_idle[lane] = 0;
+    end
+    lane_negedge(lane);
+    #0.5;
+    lane_held_idle[lane] = 1;
+    if (lane_current[lane] != next)
+      fail($sformatf("bench: lane %0d did not start the cell after its reset", lane));
+    ahb_transfer(lane_reg(lane, LANE_CTRL), 1'b0, 3'b010, 32'h0, value, resp);
+    if (resp != RESP_OKAY || value != 32'(hec_correct_on[lane]))
+      fail($sformatf("lane %0d: LANE_CTRL access just after its reset answered %0d with %08x", lane, resp, value));
+    wait_sent(next);
+    if ((next.outcome == LANE_RESET) != ignored)
+      fail($sformatf("bench: cell after the lane %0d reset has outcome %s", lane, next.outcome.name()));
+
+    // a cell cut after its last byte, and taken as stored, was dropped if
+    // the lane stored one cell fewer
+    wait_us(0.5);
+    reg_read(lane_reg(lane, CNT_STORED), stored_now);
+    reg_read(lane_reg(lane, CNT_FRAMING), framing_now);
+    stored = int'(stored_now - stored_seen);
+    framing = int'(framing_now - framing_seen);
+    stored_seen = stored_now;
+    framing_seen = framing_now;
+    if (clocks >= 0 && cut.outcome == LANE_STORED && stored == exp_stored[lane] - model_stored - 1) begin
+      cut.outcome = LANE_RESET;
+      cut.fate = FATE_LOST;
+      exp_stored[lane]--;
+      exp_pair_cells[lane][group]--;
+      exp_framing_min[lane]++;
+      exp_framing_max[lane]++;
+    end
+    if (stored != exp_stored[lane] - model_stored || framing < exp_framing_min[lane] - model_framing_min
+        || framing > exp_framing_max[lane] - model_framing_max)
+      fail($sformatf("lane %0d: reset %s: CNT_STORED +%0d and CNT_FRAMING +%0d, expected +%0d and +%0d to +%0d",
+                     lane, where, stored, framing, exp_stored[lane] - model_stored,
+                     exp_framing_min[lane] - model_framing_min, exp_framing_max[lane] - model_framing_max));
+    if (clocks >= 0 && cut.outcome == LANE_STORED)
+      reset_cut_stored[lane] = {reset_cut_stored[lane], $sformatf(" %0d", clocks)};
+  endtask
+
+  // every byte position on one lane of four, and the clocks after the last byte
+  task automatic lane_reset_sweep(int lane);
+    logic [31:0] stored_seen;
+    logic [31:0] framing_seen;
+    int step = 0;
+
+    // the lane carries these cells alone, so its counters move by them only
+    lane_held_idle[lane] = 1;
+    while (lane_current[lane] != null)
+      lane_edge(lane);
+    wait_us(1.0);
+    reg_read(lane_reg(lane, CNT_STORED), stored_seen);
+    reg_read(lane_reg(lane, CNT_FRAMING), framing_seen);
+    reset_cut_stored[lane] = "";
+    for (int position = lane; position < CELL_BYTES; position += 4) begin
+      lane_reset_at(lane, position, -1, 0.0, step % 2, stored_seen, framing_seen);
+      step++;
+    end
+    foreach (reset_after_clocks[i]) begin
+      lane_reset_at(lane, CELL_BYTES, reset_after_clocks[i], 0.5 + 2.5 * ((lane + i) % 4), step % 2,
+                    stored_seen, framing_seen);
+      step++;
+    end
+    lane_held_idle[lane] = 0;
+    $display("resets: lane %0d stored the cells cut this many lane clocks after their last byte:%s", lane,
+             reset_cut_stored[lane]);
+  endtask
+
   task automatic fabric_pulse(int cycles);
     #3;
     fabric_rst_n = 0;
@@ -1045,6 +1176,15 @@ module brx_tb;
       lane_reset_case(l);
       wait_us(3.0);
     end
+    feed_on = 0;
+    wait_lanes();
+    fork
+      lane_reset_sweep(0);
+      lane_reset_sweep(1);
+      lane_reset_sweep(2);
+      lane_reset_sweep(3);
+    join
+    feed_on = 1;
     wait_us(10.0);
 
     for (int k = 0; k < 6; k++)
@@ -1227,7 +1367,112 @@ module brx_tb;
       put(lane, 0, cells[i]);
     end
     put(lane, 1, one_cell(group_b, 40));
+    cut_cells(lane);
+    corrected_idle_cells(lane);
     settle_lane(lane);
+  endtask
+
+  // a cell cut by the next start-of-cell byte is counted once as framing,
+  // whatever it holds, and never completed by that byte
+  task automatic cut_cells(int lane);
+    brx_cell entry;
+    brx_cell copy;
+    int group = 4 + lane;
+
+    // 52 bytes, its SID lost
+    entry = one_cell(group, 30);
+    entry.truncate = 52;
+    put(lane, 1, entry);
+    put(lane, 1, one_cell(group, 30));
+
+    // 52 bytes, then the next cell after 0 to 3 idle clocks
+    for (int idle = 0; idle < 4; idle++) begin
+      entry = one_cell(group, $urandom_range(40, 1));
+      copy = copy_cell(entry);
+      copy.truncate = 52;
+      entry.lead = idle;
+      put(lane, 1, copy);
+      put(lane, 1, entry);
+    end
+
+    // shorter cuts, where the next start-of-cell byte falls into a payload word
+    for (int length = 6 + lane; length < 52; length += 4) begin
+      entry = one_cell(group, $urandom_range(40, 1));
+      copy = copy_cell(entry);
+      copy.truncate = length;
+      entry.lead = length % 3;
+      put(lane, 1, copy);
+      put(lane, 1, entry);
+    end
+
+    // 52 bytes of an idle cell, a disabled pair, a parity error and a header error
+    entry = loose_cell(0, 0, 0);
+    entry.truncate = 52;
+    put(lane, 0, entry);
+    entry = loose_cell($urandom_range(4095), 99, 0);
+    entry.truncate = 52;
+    put(lane, 2, entry);
+    entry = one_cell(group, 20);
+    copy = copy_cell(entry);
+    copy.parity_byte = 30;
+    copy.truncate = 52;
+    put(lane, 1, copy);
+    copy = copy_cell(entry);
+    inject_hec_error(copy, 2);
+    copy.truncate = 52;
+    put(lane, 1, copy);
+
+    // still in correction mode
+    inject_hec_error(entry, 1);
+    put(lane, 1, entry);
+    put(lane, 1, one_cell(group, 20));
+  endtask
+
+  // an idle or unassigned header that the HEC corrects is an idle cell, and
+  // its correction moves the pair to detection mode
+  task automatic corrected_idle_cells(int lane);
+    brx_cell entry;
+    brx_cell copy;
+    brx_cell idle;
+    int group = lane;
+
+    put(lane, 0, one_cell(group, 20));
+    for (int position = lane; position < 31; position += 4) begin
+      idle = loose_cell(0, 0, 0);
+      idle.data[3] = 8'((position / 4) % 2);
+      idle.data[4] = hec_of(0, 0, 0, idle.data[3]);
+      flip_header_bit(idle, position);
+      put(lane, 0, idle);
+      entry = one_cell(group, 20);
+      copy = copy_cell(entry);
+      inject_hec_error(copy, 1);
+      put(lane, 0, copy);
+      put(lane, 0, entry);
+    end
+
+    // the same header in detection mode
+    for (int i = 0; i < 2; i++) begin
+      idle = loose_cell(0, 0, 0);
+      flip_header_bit(idle, 8 * lane + 3);
+      put(lane, 0, idle);
+    end
+    put(lane, 0, one_cell(group, 20));
+
+    // an idle header without error leaves either mode as it was
+    entry = one_cell(group, 20);
+    copy = copy_cell(entry);
+    inject_hec_error(copy, 2);
+    put(lane, 0, copy);
+    put(lane, 0, loose_cell(0, 0, 0));
+    copy = copy_cell(entry);
+    inject_hec_error(copy, 1);
+    put(lane, 0, copy);
+    put(lane, 0, entry);
+    put(lane, 0, loose_cell(0, 0, 0));
+    entry = one_cell(group, 20);
+    inject_hec_error(entry, 1);
+    put(lane, 0, entry);
+    put(lane, 0, one_cell(group, 20));
   endtask
 
   task automatic test_errors();
@@ -1243,6 +1488,9 @@ module brx_tb;
       reg_write(pair_reg(l, 2, 0), 32'h70);
     set_enable('hFF);
     prime('hFF);
+
+    // a short timeout, so that the SIDs of cut cells are soon declared lost
+    reg_write(REG_TIMEOUT, 40);
     fork
       error_script(0);
       error_script(1);
@@ -1251,6 +1499,7 @@ module brx_tb;
     join
     drain();
     check_all('hFF);
+    reg_write(REG_TIMEOUT, 1100);
 
     // every pair of every lane, and the lane 0 store through its free list
     store_map();

@@ -46,6 +46,7 @@ package brx_tb_pkg;
     int truncate;
     int stray;
     int gap;
+    int lead;
     int hec_error;
     real release_ns;
     real start_ns = -1.0;
@@ -577,6 +578,10 @@ package brx_tb_pkg;
         if (entry.hec_error != 2 && entry.hec_error != 4 && hec_correct_on[lane] && !hec_detect[lane][p]) begin
           exp_hec_corrected[lane]++;
           hec_detect[lane][p] = 1;
+          if (idle_after_correction(entry)) begin
+            exp_idle[lane]++;
+            return LANE_IDLE;
+          end
         end else begin
           exp_hec_dropped[lane]++;
           hec_detect[lane][p] = 1;
@@ -613,6 +618,23 @@ package brx_tb_pkg;
       endcase
       if (kind == 4)
         entry.data[3] ^= 8'h02;
+    endfunction
+
+    // the corrected bit is the one whose inversion makes the HEC right
+    static function automatic bit idle_after_correction(brx_cell entry);
+      bit [39:0] header = {entry.data[0], entry.data[1], entry.data[2], entry.data[3], entry.data[4]};
+      for (int i = 0; i < 40; i++) begin
+        bit [39:0] flipped = header ^ (40'd1 << i);
+        if (hec_of(flipped[39:32], flipped[31:24], flipped[23:16], flipped[15:8]) == flipped[7:0])
+          return flipped[39:9] == 0;
+      end
+      return 0;
+    endfunction
+
+    // one header bit inverted, counted from bit 7 of byte 0
+    static function automatic void flip_header_bit(brx_cell entry, int position);
+      entry.hec_error = 5;
+      entry.data[position / 8] ^= 8'h80 >> (position % 8);
     endfunction
 
     static function automatic bit [31:0] crc32_of(ref byte unsigned bytes[$], input int count);
@@ -798,6 +820,10 @@ package brx_tb_pkg;
 
   function automatic bit [31:0] crc32_of(ref byte unsigned bytes[$], input int count);
     return brx_reference::crc32_of(bytes, count);
+  endfunction
+
+  function automatic void flip_header_bit(brx_cell entry, int position);
+    brx_reference::flip_header_bit(entry, position);
   endfunction
 
   function automatic void set_header(brx_cell entry, int sid, int vci, int pti, bit clp);
