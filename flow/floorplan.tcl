@@ -122,6 +122,11 @@ if {$::env(OUTLINE) eq "partition"} {
   set core_height [expr {$core_area / $core_width}]
   set core_width [snap $core_width $site_width]
   set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  puts [format "planned core: %.2f x %.2f um" $core_width $core_height]
+  if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+    lassign $::env(FROZEN_CORE) core_width core_height
+    puts [format "frozen core: %.2f x %.2f um" $core_width $core_height]
+  }
 } else {
   # the die holds the partitions in a row along its south edge and the strip above them
   set partition [lindex [macros $::env(PARTITION_MASTER)] 0]

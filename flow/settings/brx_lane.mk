@@ -21,6 +21,9 @@ OUTLINE = partition
 CORE_UTILIZATION = 56
 GROWTH = 0.37
 DIE_ASPECT = 2.0
+# The outline was fixed at RTL freeze, as these rules gave it then (core 1125.60 x 1595.16 um,
+# die 1,853,656 um2), and later RTL changes keep it.
+FROZEN_CORE = 1125.60 1595.16
 PARTITIONS = 4
 PARTITION_CHANNEL = 40
 STRIP_NETLIST = $(FLOW_BUILD)/brx_top/1_synth.v
