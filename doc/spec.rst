@@ -1228,9 +1228,13 @@ larger than the 64 us unit of stored times. Each run is selected by
        start-of-cell byte after 6 to 52 bytes, HEC single and multi-bit
        errors in both HEC modes, idle and unassigned cells, idle and
        unassigned headers with one bit of bytes 0 to 3 inverted, unknown and
-       disabled pairs, idle gaps inside cells
+       disabled pairs, idle gaps inside cells, writes of all ones or random
+       data to every unused word of each lane window and to the bits outside
+       the lane registers' fields
      - lane and pair counters, order of precedence, no faulty cell stored,
-       the cut cell's SID lost, each pair's HEC mode after every header
+       the cut cell's SID lost, each pair's HEC mode after every header,
+       unused words zero and every other lane and pair register unchanged
+       by those writes
    * - ``order``
      - duplicates, late and beyond-window cells, periodic losses, a gap of
        210 SIDs, the low-rate case (one cell every 212 us with odd SIDs
@@ -1286,7 +1290,8 @@ larger than the 64 us unit of stored times. Each run is selected by
        each sweep reaches its collision
    * - ``sweep``
      - every lane, pair and group counted, the loss timer on every group,
-       the elastic buffer near full, framing errors on every lane, a core
+       the elastic buffer full and overfilled behind a cell cut after 52
+       bytes, framing errors on every lane, a core
        reset with counter events pending, twelve core resets a cycle apart
        inside a burst of one-cell frames on both engines, a stale
        acknowledge after a fabric reset
@@ -1531,10 +1536,11 @@ every ``core_clk`` and ``fabric_clk`` cycle of every run as on the RTL.
        bench's 40 to 77 us of simulated time per second would take more
        than two hours.
 
-Two survivors of that draw are caught by sharper tests, each seen to fail
-on a copy of the RTL with the mutation and to pass on the RTL. The release
-draws ran with these tests, and the last top draw catches the first mutant
-in the ``sweep`` run and did not draw the second.
+The survivors below are caught by sharper tests, each seen to fail on a
+copy of the RTL with the mutation and to pass on the RTL. The first two are
+from that draw. The release draws ran with their tests, and the last top
+draw catches the first mutant in the ``sweep`` run and did not draw the
+second. The last two are from the partition's draw at 81939aa.
 
 .. list-table::
    :header-rows: 1
@@ -1553,6 +1559,21 @@ in the ``sweep`` run and did not draw the second.
      - a clearing write sets the bit, so no count of events is needed, but
        the ``ahb`` run cleared the pair counters of pairs 0 and 1 only; it
        now clears and reads those of every pair
+   * - ``lane_regs``: bit 4 of the address stuck at 0 in the clear of
+       ``CNT_HEC_DROPPED``
+     - a write to word 0x1A also clears the counter, but the ``ahb`` run
+       writes the unused words while every counter is zero, and the
+       ``errors`` run wrote only six of them; its counter check now writes
+       every unused word of each lane window, and the bits outside each
+       register's fields, with the lane counters non-zero, and then reads
+       the unused words, the counters and every ``PAIR_CFG``
+   * - ``cell_parser``: ``!framing`` stuck at 1 in ``cell_end``
+     - a word with the framing flag and no start-of-cell flag follows only a
+       byte lost to a full elastic buffer, so it arrives as byte 53 only
+       when the lost byte starts the cell that cuts a 52-byte cell; the
+       buffer fills only with the core clock held (the parser's longest
+       stall in the bench's runs is seven cycles), and the ``sweep`` run's
+       overflow now ends such a cell, which the mutant stores
 
 Sign-off
 ~~~~~~~~

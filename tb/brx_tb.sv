@@ -1780,20 +1780,23 @@ module brx_tb;
     endcase
   endfunction
 
-  // a write clears its own counter and no other
+  // a write clears its own counter and no other, and a write to any other
+  // word of the window, or to bits outside a field, changes nothing
   task automatic counter_clears(int lane);
-    int reserved[$] = '{'h06, 'h07, 'h10, 'h17, 'h1F, 'h7F};
+    int unused[$];
     int last = n_pairs - 1;
-    reg_write(lane_reg(lane, LANE_CTRL), 1);
-    reg_write(lane_reg(lane, PAGE_LIMIT0), 200 + lane);
-    reg_write(lane_reg(lane, PAGE_LIMIT1), 100 + lane);
-    reg_write(lane_reg(lane, LANE_PAGES), 32'h0000_01FF);
-    reg_write(lane_reg(lane, PAGES_HELD0), 32'h0000_01FF);
-    reg_write(lane_reg(lane, PAGES_HELD1), 32'h0000_01FF);
-    foreach (reserved[i])
-      reg_write(lane_reg(lane, reserved[i]), 32'hFFFF_FFFF);
-    reg_write(pair_reg(lane, n_pairs, 1), 32'hFFFF_FFFF);
-    reg_write(pair_reg(lane, 0, 0), 32'(1 | (pair_group[lane][0] << 4)));
+    for (int word = 'h06; word < 'h80; word++)
+      if (word < CNT_STORED || (word > CNT_NO_PAGE && word < 'h20) || word >= 'h20 + 4 * n_pairs)
+        unused.push_back(word);
+    reg_write(lane_reg(lane, LANE_CTRL), 32'hFFFF_FFFF);
+    reg_write(lane_reg(lane, PAGE_LIMIT0), 32'hFFFF_FE00 | (200 + lane));
+    reg_write(lane_reg(lane, PAGE_LIMIT1), ($urandom & 32'hFFFF_FE00) | (100 + lane));
+    reg_write(lane_reg(lane, LANE_PAGES), 32'hFFFF_FFFF);
+    reg_write(lane_reg(lane, PAGES_HELD0), 32'hFFFF_FFFF);
+    reg_write(lane_reg(lane, PAGES_HELD1), $urandom);
+    foreach (unused[i])
+      reg_write(lane_reg(lane, unused[i]), (i % 2 == 0) ? 32'hFFFF_FFFF : $urandom);
+    reg_write(pair_reg(lane, 0, 0), 32'hFFFF_FF0F | (pair_group[lane][0] << 4));
     reg_write(pair_reg(lane, last, 1), 0);
     exp_pair_cells[lane][last] = 0;
     expect_reg(lane_reg(lane, LANE_CTRL), 1, $sformatf("lane %0d LANE_CTRL", lane));
@@ -1801,9 +1804,20 @@ module brx_tb;
     expect_reg(lane_reg(lane, PAGE_LIMIT1), 100 + lane, $sformatf("lane %0d PAGE_LIMIT1", lane));
     expect_reg(lane_reg(lane, LANE_PAGES), 256, $sformatf("lane %0d LANE_PAGES after a write", lane));
     expect_lane_counters(lane, "after writes to other words");
-    expect_reg(pair_reg(lane, last, 1), 0, $sformatf("lane %0d PAIR_CELLS %0d after its write", lane, last));
-    expect_reg(pair_reg(lane, last, 2), exp_pair_hec[lane][last], $sformatf("lane %0d PAIR_HEC_ERRORS %0d", lane, last));
-    expect_reg(pair_reg(lane, last, 3), exp_pair_parity[lane][last], $sformatf("lane %0d PAIR_PARITY_ERRORS %0d", lane, last));
+    foreach (unused[i])
+      expect_reg(lane_reg(lane, unused[i]), 0, $sformatf("lane %0d unused word %02x after a write", lane, unused[i]));
+
+    // pair counters are read only where they are not zero
+    for (int p = 0; p < n_pairs; p++) begin
+      expect_reg(pair_reg(lane, p, 0), 32'(pair_enabled[lane][p] | (pair_group[lane][p] << 4)),
+                 $sformatf("lane %0d PAIR_CFG %0d after writes to other words", lane, p));
+      if (p == last || exp_pair_cells[lane][p] != 0)
+        expect_reg(pair_reg(lane, p, 1), exp_pair_cells[lane][p], $sformatf("lane %0d PAIR_CELLS %0d", lane, p));
+      if (exp_pair_hec[lane][p] != 0)
+        expect_reg(pair_reg(lane, p, 2), exp_pair_hec[lane][p], $sformatf("lane %0d PAIR_HEC_ERRORS %0d", lane, p));
+      if (exp_pair_parity[lane][p] != 0)
+        expect_reg(pair_reg(lane, p, 3), exp_pair_parity[lane][p], $sformatf("lane %0d PAIR_PARITY_ERRORS %0d", lane, p));
+    end
 
     // even lanes clear upwards, odd lanes downwards
     for (int k = 0; k < 8; k++) begin
@@ -3774,7 +3788,10 @@ module brx_tb;
   // every lane writes exactly the 256 words of its buffer, and later 257 with
   // the core clock released just after the 257th byte, when the overflow
   // must drop the cell in progress. A truncated cell of 44 bytes ahead of
-  // four whole cells makes up the count. Lane 1 starts from pointers reset
+  // four whole cells makes up the count. In the overflow a cell cut after 52
+  // bytes fills the buffer, so the flag of the lost start-of-cell byte comes
+  // on the word that the parser would count as the cut cell's 53rd byte, and
+  // both cells are one framing error. Lane 1 starts from pointers reset
   // to zero, so that its two stops meet known read pointers (106 and 468
   // words read) rather than wherever the traffic left them.
   task automatic sweep_stop(bit overfill);
@@ -3787,10 +3804,13 @@ module brx_tb;
     wait_us(3.0);
     for (int l = 0; l < LANES; l++) begin
       brx_cell entry = loose_cell($urandom_range(4095), 99, 0);
-      entry.truncate = 44;
+      entry.truncate = overfill ? 45 : 44;
       cells[l].push_back(entry);
-      segment(4 * l, 4 * 48 - 10, cells[l]);
+      segment(4 * l, overfill ? 3 * 48 - 10 : 4 * 48 - 10, cells[l]);
       if (overfill) begin
+        entry = loose_cell($urandom_range(4095), 99, 0);
+        entry.truncate = 52;
+        cells[l].push_back(entry);
         victim[l] = copy_cell(cells[l][1]);
         cells[l].push_back(victim[l]);
         segment(4 * l, 20, cells[l]);
@@ -3833,8 +3853,6 @@ module brx_tb;
         wait_sent(victim[l]);
         exp_stored[l]--;
         exp_pair_cells[l][0]--;
-        exp_framing_min[l]++;
-        exp_framing_max[l]++;
       end
     wait_lanes();
     wait_us(3.0);
