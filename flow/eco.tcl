@@ -10,6 +10,45 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 if {!$::env(ECO_REPAIR)} {
   write_db [file join $::env(RESULTS) 5_3_eco.odb]
+
+  # Setup repair by sizing alone, on the extracted wires. Extraction drops the router's
+  # minimum-area patches from the database in memory, so the new sizes go to a file and the
+  # next stage applies them to the database written above and routes only the nets they touch.
+  if {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)} {
+    set sizes [file join $::env(RESULTS) 5_3_eco_sizes.txt]
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    extract_corners 5_3_eco
+    report_worst_slack -max -digits 3
+
+    # swapMaster crashes on a cell with routed wires, so the wires are dropped from the
+    # database in memory and the extracted parasitics read back
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner [file join $::env(RESULTS) 5_3_eco_$corner.spef]
+    }
+    report_worst_slack -max -digits 3
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_pin_swap -skip_vt_swap -skip_last_gasp
+    report_worst_slack -max -digits 3
+    set handle [open $sizes w]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[dict get $masters [$inst getName]] ne $master} {
+        puts $handle "[$inst getName] $master"
+        incr count
+      }
+    }
+    close $handle
+    puts "setup sizing: $count cells resized"
+  }
   exit
 }
 

@@ -8,6 +8,71 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# the sizes from the setup repair on extracted wires, with the nets of every resized or moved
+# cell routed again
+if {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)} {
+  set block [ord::get_db_block]
+  set handle [open [file join $::env(RESULTS) 5_3_eco_sizes.txt]]
+  set sizes [split [string trim [read $handle]] \n]
+  close $handle
+  if {[llength $sizes]} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    set resized {}
+    foreach line $sizes {
+      lassign $line name master
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend resized $name
+    }
+
+    # only the resized cells move, so that no other wire has to
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {$name in $resized || [dict get $places $name] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+    foreach net [dict values $touched] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "setup sizing: [llength $resized] cells resized, [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    # Read back from the database, the routed wires show about 2,900 spacing violations to the
+    # router, which its first three iterations barely reduce, its fourth takes to a few dozen and
+    # its fifth to none, so the route of a few touched nets takes five full passes.
+    set drc_report [file join $::env(REPORTS) 5_4_eco_drc.rpt]
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+      repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+      detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    }
+    check_antennas -report_file [file join $::env(REPORTS) 5_4_eco_antennas.rpt]
+    global_connect
+  }
+}
+
 # The database is written before each extraction, which drops the router's minimum-area
 # patches: a database written after it kept 245 of 30,277 and failed sign-off's DRC on 15,345
 # Metal2 shapes.

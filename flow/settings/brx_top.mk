@@ -122,6 +122,8 @@ ROUTE_ITERATIONS = 64
 # takes the top over an hour.
 ECO_REPAIR = 0
 ECO_MARGIN = 20
+# setup repair on the routed top by sizing alone, with only the touched nets routed again
+ECO_SIZING = 1
 # sign-off read 0.18 ns less setup slack on a register read path than this round's extraction
 ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.03
