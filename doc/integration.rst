@@ -6,9 +6,14 @@ placements of the hard partition ``brx_lane``. The chip instantiates
 ``brx_top`` once, unrotated (R0), with its north edge toward the packet
 buffer and its south edge toward the transceiver pads.
 
-Both levels are signed off by the sign-off command, and one of the block's
-own checks (the clock trees) fails (see What is not signed off). Each figure
-stands in one table whose title names its run. The IR drop, clock and
+Both levels are signed off by the sign-off command in release 1.2, and one
+of the block's own checks (the clock trees) fails (see What is not signed
+off). The partition's RTL has since been mended in its cell parser and in the
+reset of its elastic buffer's read side (Specification, Elastic buffer), so
+the release 1.2 views carry the RTL before that mend. The layout of the
+mended RTL, the parser mend run, is not signed off (README, Release), and
+none of its figures stand here. Each figure stands in one table whose title
+names its run. The IR drop, clock and
 verdict tables come from the release 1.2 run, a full rebuild of commit
 f66874f. The outline, pin, supply and scan tables come from the closure run
 (release 1.0), a full rebuild of commit 1c120c1 whose flow inputs are those

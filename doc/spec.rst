@@ -1464,7 +1464,9 @@ the release 1.1 and release 1.2 runs drew no other survivor: 28 of 30 and 19
 of 20 in control logic at the partition, 26 of 30 and 20 of 20 at the top.
 The partition's draw was repeated at a7fceb1 with the same result and the
 same three survivors (575 s for the mutant runs). The top's draw was not
-repeated.
+repeated. The sign-offs of the parser mend run drew the same survivors at
+the top (26 of 30, 20 of 20 in control logic) and, with the tests of the
+second table below, at the partition (28 of 30, 19 of 20).
 
 No port can show these survivors, so none of them has a test. Each was
 reproduced in a copy of the RTL with that mutation. The counter's mutation

@@ -300,3 +300,23 @@ did not produce the figure.
      - -
      - -
      - :doc:`2026-12-24-clock-tree-trial`
+   * - parser mend layout
+     - ``brx_lane``
+     - sign-off (81939aa), die area over its goal
+     - 0.809
+     - 0
+     - 0.066
+     - 0
+     - 0
+     - 343,000
+     - :doc:`2026-12-25-lane-parser-layout`
+   * - parser mend layout
+     - ``brx_top``
+     - sign-off (81939aa), die area and setup missed
+     - -0.285
+     - -2.695
+     - 0.041
+     - 0
+     - 0
+     - 1,746,021
+     - :doc:`2026-12-25-lane-parser-layout`

@@ -14,50 +14,52 @@ The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`).
 
-![brx_top routed (release 1.2 run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_final.png)
+![brx_top routed (parser mend run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_lane_parser.png)
 
 ## Targets and results
 
-Figures come from the release 1.2 run, recorded in
-`runs/2026-12-23-release-1.2.rst` (release 1.2), unless the row names another run.
-Timing is extracted, with 5% OCV and the locked uncertainties.
+Figures come from the layout of the parser mend, built from 068cd8f and
+signed off with the bench of c38ae4d, recorded in
+`runs/2026-12-25-lane-parser-layout.rst` (parser mend run), unless the row
+names another run. Timing is extracted, with 5% OCV and the locked
+uncertainties. That layout is not signed off: the rows marked "miss" are
+open in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +1.270 / +0.205 ns | release 1.2 |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.065 / +0.037 ns | release 1.2 |
-| Output hold in shift, fast (top) | 0 ns | met (shift hold +0.037 ns) | release 1.2 |
-| Core clock insertion, flat, slow | 5.1 ns | 4.080 ns | release 1.2, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 1.062 ns (best 0.938 ns, closure) | release 1.2, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.093 / 0.390 ns | release 1.2, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.446 / 0.408 ns | release 1.2, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 61 / 61 ps | release 1.2 |
-| Port skew in shift, slow (partition / top) | 1.5 ns | 0.200 / 1.276 ns | release 1.2 |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.944 / 0.990 ns | release 1.2, check-gray |
-| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | release 1.2, check-latency |
-| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | release 1.2 (bench) |
-| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | release 1.2 (bench) |
-| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost, longest wait 1,000.4 us; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | `make check-diffdelay` on the RTL of release 1.2 |
-| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,053 / 48,633 / 100,809 | release 1.2 |
-| Cells, placed and routed (partition / top) | - | 19,498 / 86,073 | release 1.2 |
-| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | release 1.2 (sign-off `macros`) |
-| Partition utilization, routed | 56% | 55.8% | release 1.2, check-outline |
-| Channels between partitions | 40 um | 39.84 um | release 1.2, check-outline |
-| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | release 1.2, check-outline |
-| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | release 1.2 |
-| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.603% / 0.879% / 1.217% | release 1.2, check-ir |
-| Power on the workload run (top, partitions included) | - | 59.85 mW (partition 8.76 mW) | release 1.2 |
-| Line / branch coverage, partition | 90% / 90% | 100% / 99.47% | release 1.2 |
-| Line / branch coverage, top | 90% / 90% | 99.42% / 98.55% | release 1.2 |
-| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | release 1.2 |
-| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | release 1.2, check-scan |
-| Control outputs unknown after reset | none | none | release 1.2, check-xprop |
-| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | release 1.2 |
-| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | release 1.2 |
-| Antenna (partition / top) | clean | clean / clean | release 1.2 |
-| DRC / LVS (partition / top) | clean | clean / clean | release 1.2 |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +0.809 / -0.285 ns (top: miss) | parser mend |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.066 / +0.041 ns | parser mend |
+| Core clock insertion, flat, slow | 5.1 ns | 3.875 ns | parser mend, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 0.875 ns (miss; 1.062 ns in release 1.2) | parser mend, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 1.344 / 0.296 ns | parser mend, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 1.913 / 0.333 ns | parser mend, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 60 / 171.6 ps (top: miss, 8 pins) | parser mend |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.795 / 1.659 ns (top: miss) | parser mend |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 1.079 / 1.070 ns | parser mend, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | parser mend, check-latency |
+| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | parser mend (bench) |
+| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | parser mend (bench) |
+| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | parser mend, check-diffdelay |
+| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | parser mend |
+| Cells, placed and routed (partition / top) | - | 19,429 / 88,208 | parser mend |
+| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | parser mend (sign-off `macros`) |
+| Partition utilization, routed | 56% | 55.6% | parser mend, check-outline |
+| Channels between partitions | 40 um | 39.84 um | parser mend, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.990 | parser mend |
+| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,855,209 / 11,322,926 um2 (miss) | parser mend |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.372% / 0.558% / 0.919% | parser mend, check-ir |
+| Power on the workload run (top, partitions included) | - | 63.51 mW (partition 9.03 mW) | parser mend |
+| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | parser mend |
+| Line / branch coverage, top | 90% / 90% | 99.42% / 98.39% | parser mend |
+| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | parser mend |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | parser mend, check-scan |
+| Control outputs unknown after reset | none | none | parser mend, check-xprop |
+| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | parser mend |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 2 clock pins (miss) | parser mend |
+| Antenna (partition / top) | clean | clean / clean | parser mend |
+| DRC / LVS (partition / top) | clean | clean / clean / clean | parser mend |
 
-The block has about 101,000 synthesized cells against the requirements'
+The block has about 102,000 synthesized cells against the requirements'
 estimate of about 70,000, because the top has 48,633 against the 18,000
 first planned. The planned top size is corrected to 49,000 (nothing is
 padded or cut): the 2,048 window valid bits are flip-flops, since a core
@@ -67,38 +69,41 @@ contexts each took more than estimated.
 
 ## Release
 
-Release 1.2 is the commit tagged `v1.2`. Its design, constraints and flow
-are those of 23387b4 (release 1.1 with the partition's SRAM clock pins
-padded into its skew window), which one `make signoff` built from a clean
-checkout of f66874f into an empty build folder in 5 h 09 min
-(`runs/2026-12-23-release-1.2.rst`), and it adds only that run's records
-and documents. Release 1.1 (`v1.1`) gave SIGNOFF PASS at both levels with
-the flat core and lane clock misses open, and release 1.0 (`v1.0`) did not
-pass sign-off.
+Release 1.2 (the commit tagged `v1.2`) is the last release. It gave SIGNOFF
+PASS at both levels with the flat core clock skew open
+(`runs/2026-12-23-release-1.2.rst`). Since then the partition's parser has
+been mended (cut cells, headers corrected to the idle pattern, and the lane
+reset's path into the read side of the elastic buffer), and both levels
+were laid out again from 068cd8f with the core tree built to the corrected
+budget. That layout is not signed off:
 
 | Level or check | Verdict |
 |---|---|
-| `brx_lane` sign-off | SIGNOFF PASS, 28 checks passed; with `--release`, 29 passed |
-| `brx_top` sign-off | SIGNOFF PASS, 29 checks passed; with `--release`, 30 passed |
-| Own checks | 8 of 9 pass (latency, four-state reset, scan at both levels, Gray buses, flat timing, IR drop, outline); clocks fails |
+| `brx_lane` sign-off | SIGNOFF OPEN, 27 checks passed; open: goals (die area) |
+| `brx_top` sign-off | SIGNOFF FAIL, 24 checks passed; failed: slack, clocks, electrical (in `signoff/pending`, listed after the run had started), levels (it read the partition's earlier FAIL run; against the last, OPEN); open: goals |
+| Own checks | 8 of 10 pass (latency, differential delay, four-state reset, scan at both levels, Gray buses, IR drop, outline); clocks and flat timing fail |
 
-The block is therefore not fully signed off. One miss is open (in
-`signoff/pending`):
+Open in `signoff/pending`:
 
-- Flat core clock skew 1.062 ns against 0.8 ns in release 1.2 (insertion
-  4.080 ns, met). A fourth attempt, the tree trial after release 1.2
-  (`runs/2026-12-24-clock-tree-trial.rst`), built the core tree to the
-  corrected budget: gate copies for late gated branches, balancing on a
-  measured clock wire, a 0.15 ns window and partition pin targets. The
-  top's own sinks came within 0.352 ns and lost their tail, and the
-  partition's own spread fell to 0.252 ns, but the partitions' pins were
-  carried past the top's latest flop, so the flat figure is 1.035 ns. The
-  flow now stops each pin at the top's latest flop and pads the top's
-  SRAMs; that has not been routed, and the trim on the routed top is not
-  yet in the flow. Release 1.3 has not been built.
+- Die area of both levels: the floorplan followed the mended RTL's
+  synthesized area, and the partition came out two sites wider. The
+  partition's outline is now pinned at its size at RTL freeze
+  (`FROZEN_CORE`, e8703f0), which a floorplan and placement confirm, but
+  no full rebuild has carried it yet.
+- Top setup -0.285 ns on the counter increment of the register bank, top
+  clock fanout (two leaf nets of 17 and 13 loads), clock slew (171.6 ps on
+  8 pins) and shift port skew (1.659 ns). All four follow the new core
+  tree, whose trims after the tree stage add loads and move the core mean
+  0.4 ns later than in release 1.2. The setup miss now has an ECO stage on
+  the routed top (`ECO_SIZING`, 2b239f4): on this layout's database it
+  resized 4 cells, and sign-off read +0.046 ns of setup (slack, routing and
+  antenna only). The other three need a change of the tree.
+- Flat core clock skew 0.875 ns against 0.8 ns (1.062 ns in release 1.2),
+  after four attempts. The trim on the routed top is not in the flow.
 
-The lane clock trees, which missed by 1 ps in release 1.1, pass at
-0.389 to 0.390 ns.
+Every ECO stage of the flow ran in this layout except the top's setup
+sizing, which was added after it. No ECO script or RTL patch is kept
+outside the flow.
 
 ## Hand-off
 
