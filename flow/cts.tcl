@@ -61,23 +61,27 @@ proc drives_partition {net} {
 
 # A gated net that the tree builder left unbuilt can hold a hundred sinks, and its first split
 # then gives more than 8 buffers. Those are grouped again by count alone, a level at a time.
-for {set level 0} {$level < 3} {incr level} {
-  set split 0
-  foreach net [clock_nets] {
-    set loads [net_loads $net]
-    if {[llength $loads] > 8} {
-      set diameter [expr {$level == 0 ? $::env(CTS_CLUSTER_DIAMETER) : 1.0e6}]
-      foreach group [location_groups $loads $diameter] {
-        buffer_group $group clock_fanout
+proc split_fanout {prefix cell} {
+  for {set level 0} {$level < 3} {incr level} {
+    set split 0
+    foreach net [clock_nets] {
+      set loads [net_loads $net]
+      if {[llength $loads] > 8} {
+        set diameter [expr {$level == 0 ? $::env(CTS_CLUSTER_DIAMETER) : 1.0e6}]
+        foreach group [location_groups $loads $diameter] {
+          buffer_group $group $prefix $cell
+        }
+        incr split
       }
-      incr split
+    }
+    puts "$prefix level $level: $split clock nets split"
+    if {!$split} {
+      break
     }
   }
-  puts "fanout level $level: $split clock nets split"
-  if {!$split} {
-    break
-  }
 }
+
+split_fanout clock_fanout $::env(CTS_SKEW_BUFFER)
 
 # Leaf nets of a gated branch can reach sinks hundreds of microns apart, which routed wires make
 # three times slower than the placement estimate. Those that span more than twice the cluster
@@ -266,6 +270,10 @@ dict for {name gate} $late_gates {
   }
   puts [format "%s: %d buffers removed, %d registers on %d copies" $name [llength $buffers] [llength $sinks] [llength $groups]]
 }
+
+# Several rebuilt gates can share one tap, whose net then carries every gate's copy drivers
+# (17 on one leaf net of the top in the parser mend run). Those nets are split again.
+split_fanout clock_clone_fanout $::env(CLOCK_CLONE_DRIVER)
 detailed_placement
 estimate_parasitics -placement
 

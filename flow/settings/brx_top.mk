@@ -78,7 +78,9 @@ CLOCK_WIRE_RC = 0.8e-3 1.3e-4
 # gated branches ending this far above the 98th percentile get copies of their gate
 CLOCK_TAIL = 0.05
 CLOCK_CLONE_SINKS = 6
-CLOCK_CLONE_LOAD = 0.030
+# Copies of 0.030 pF on the estimate reached 172 ps at typical on their routed wires in the parser
+# mend run, with three registers spread along the engines' buffer entries.
+CLOCK_CLONE_LOAD = 0.020
 CLOCK_CLONE_DRIVER = sg13g2_buf_8
 # Each partition's core clock pin is delayed until its latest register meets the top's latest
 # flop, in buffers of 0.08 to 0.14 ns. In place, the partition's registers arrived OFFSET earlier
@@ -91,10 +93,11 @@ PARTITION_CLOCK_STEP = 0.07
 # registers, which are nearly all on the core tree. The estimate reads the core tree about
 # 0.4 ns later than the routed extraction, and the fabric tree's latest register rose 0.16 ns in
 # the repair after this step and 0.1 ns from the estimate to the extraction. So the fabric tree is
-# brought within 1.7 ns of the core's estimated mean, and stops before its latest register passes
+# brought within 1.5 ns of the core's estimated mean, and stops before its latest register passes
 # 2.3 ns, which leaves it about 2.6 ns routed against its 2.7 ns limit. One delay cell adds about
-# 0.2 ns, the first 0.48 ns.
-CLOCK_ALIGN = fabric_clk core_clk 1.7 2.5
+# 0.2 ns, the first 0.48 ns. At 1.7 ns the parser mend run stopped after one cell at 1.671 ns on
+# the estimate, and its earliest fabric register led the routed core mean by 1.659 ns.
+CLOCK_ALIGN = fabric_clk core_clk 1.5 2.5
 CLOCK_ALIGN_CELL = sg13g2_dlygate4sd1_1
 CLOCK_ALIGN_STEP = 0.2
 CLOCK_GATE_CELL = sg13g2_slgcp_1
