@@ -399,9 +399,10 @@ requirement was eased and the clock check's definition is unchanged.
        slew, over sign-off's 150 ps clock-pin limit.
      - medium
      - Copies sized by load: at most ``CLOCK_CLONE_SINKS`` (6) flops and
-       ``CLOCK_CLONE_LOAD`` (30 fF) with their wire each. The tree stage's
-       slew rounds check every clock pin against ``CLOCK_SLEW_LIMIT`` on
-       the platform's wires; sign-off checks the typical corner.
+       ``CLOCK_CLONE_LOAD`` with their wire each. At 30 fF, copies with
+       three flops reached 172 ps at typical on their routed wires in the
+       parser mend run, because the tree stage's slew rounds run before the
+       copies are made. The top's copies now take 20 fF.
      - sign-off ``clocks`` (clock slew at typical) at the top
 
 The same read found these sound: the check's arithmetic (1.062, 0.95 and

@@ -1073,9 +1073,11 @@ of the gate and the mean does not move. A gated branch that the tree builder
 deepened, so that its registers end more than 0.05 ns above the clock's 98th
 percentile, is rebuilt first: the buffers below the gate are removed and the
 gate is copied among its registers, each copy driving at most six flops and
-30 fF with its wire, because the one size of clock gate reaches 150 ps of
-slew at typical with 35 fF. Buffers of eight drive the copies from the
-gate's old tap. In release 1.2 such branches (engine 0's previous word and
+20 fF with its wire on the estimate, because the one size of clock gate
+reaches 150 ps of slew at typical with 35 fF and the routed wire of a copy
+sized to 30 fF reached 172 ps. Buffers of eight drive the copies from the
+gate's old tap, and a tap that several rebuilt gates share is split again
+to eight loads. In release 1.2 such branches (engine 0's previous word and
 group contexts) ended 0.35 ns above the top's 98th percentile.
 
 Registers that arrive more than 0.15 ns before the clock's 98th percentile
@@ -1094,9 +1096,8 @@ eight to a buffer, until no clock net drives more than eight pins.
 
 In ``shift`` the fabric tree keeps its own insertion, so the delay ahead of
 its first buffer is sized from the core tree as built: delay cells at the
-fabric clock's root bring the fabric registers' mean within 1.7 ns of the
-core registers' mean on the estimate, which reads the core tree about 0.4 ns
-later than the routed extraction, and stop before the latest fabric register
+fabric clock's root bring the fabric registers' mean within 1.5 ns of the
+core registers' mean on the estimate, and stop before the latest fabric register
 passes 2.3 ns, since the repair after this step and the routed extraction
 add about 0.26 ns. The lane tree is brought within 1.0 ns of the
 partition's core tree in the same way, its latest register at most 2.1 ns.
