@@ -365,8 +365,8 @@ requirement was eased and the clock check's definition is unchanged.
      - high
      - The trim is made at global route, with routing after it. A trim on
        the routed top is to be a check with a bounded number of rounds that
-       fails and records its best figure; it is not yet in the flow (see
-       ``signoff/pending``).
+       fails and records its best figure. It is not in the flow, and the
+       parser mend rebuild met the flat skew without it (0.753 ns).
      - the global-route stage's log and ``5_1_grt_clock.txt``; the trial
        record
    * - R19

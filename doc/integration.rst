@@ -6,19 +6,18 @@ placements of the hard partition ``brx_lane``. The chip instantiates
 ``brx_top`` once, unrotated (R0), with its north edge toward the packet
 buffer and its south edge toward the transceiver pads.
 
-Both levels are signed off by the sign-off command in release 1.2, and one
-of the block's own checks (the clock trees) fails (see What is not signed
-off). The partition's RTL has since been mended in its cell parser and in the
-reset of its elastic buffer's read side (Specification, Elastic buffer), so
-the release 1.2 views carry the RTL before that mend. The layout of the
-mended RTL, the parser mend run, is not signed off (README, Release), and
-none of its figures stand here. Each figure stands in one table whose title
-names its run. The IR drop, clock and
-verdict tables come from the release 1.2 run, a full rebuild of commit
-f66874f. The outline, pin, supply and scan tables come from the closure run
-(release 1.0), a full rebuild of commit 1c120c1 whose flow inputs are those
-of e8e5314. The floorplan, power grid and scan scripts have not changed
-since. Limits and constraints are not run figures and carry no run.
+Both levels are signed off by the sign-off command in the parser mend
+rebuild, a full rebuild of commit 0cc0bb2 with the mended cell parser and
+elastic-buffer reset (Specification, Elastic buffer), and every one of the
+block's own checks passes. The top's release bars were not run on that
+build (README, Release). Each figure stands in one table whose title names
+its run. The IR drop, clock insertion and verdict tables come from the
+parser mend rebuild. The outline, pin, supply and scan tables come from the
+closure run (release 1.0), a full rebuild of commit 1c120c1 whose flow
+inputs are those of e8e5314. The rebuild's die, core and partition sizes
+are those of the outline table, and its pins and scan chains were not
+compared with the tables. Limits and constraints are not run figures and
+carry no run.
 
 Views
 -----
@@ -314,7 +313,7 @@ transitions a cycle. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 
-.. list-table:: Static IR drop at 1.20 V, the release 1.2 run
+.. list-table:: Static IR drop at 1.20 V, the parser mend rebuild
    :header-rows: 1
 
    * - Rail and analysis
@@ -324,27 +323,27 @@ comparison only.
      - Block share
      - Left to the chip
    * - VDD, IR-drop check
-     - 400.7 mW (208.3 mW in the top's cells, 48.1 mW in each partition)
-     - 0.603% (7.24 mV)
-     - 0.468% (5.62 mV)
-     - 1.071%
-     - 1.929%
+     - 409.9 mW (223.5 mW in the top's cells, 46.6 mW in each partition)
+     - 0.294% (3.52 mV)
+     - 0.628% (7.53 mV)
+     - 0.922%
+     - 2.078%
    * - VSS, IR-drop check
      - as for VDD
-     - 0.338% (4.06 mV)
-     - 0.879% (10.55 mV)
-     - 1.217%
-     - 1.783%
+     - 0.401% (4.82 mV)
+     - 0.599% (7.19 mV)
+     - 1.000%
+     - 2.000%
    * - VDD, sign-off
-     - the workload, 59.85 mW in all (8.76 mW in each partition)
-     - 0.052% (0.63 mV)
-     - 0.087% (1.04 mV)
+     - the workload, 59.83 mW in all (7.77 mW in each partition)
+     - 0.062% (0.74 mV)
+     - 0.122% (1.46 mV)
      -
      -
    * - VSS, sign-off
      - as for VDD
-     - 0.070% (0.84 mV)
-     - 0.124% (1.49 mV)
+     - 0.094% (1.13 mV)
+     - 0.119% (1.43 mV)
      -
      -
 
@@ -414,7 +413,7 @@ cell (``sg13g2_buf_4``) and the 5% derates, from the block's own flat clock
 check. The last column is the sign-off's mean arrival over the top's port
 registers of that clock, which is where the port budgets count from.
 
-.. list-table:: Clock insertion, the release 1.2 run
+.. list-table:: Clock insertion, the parser mend rebuild
    :header-rows: 1
 
    * - Clock
@@ -425,58 +424,58 @@ registers of that clock, which is where the port budgets count from.
      - Mean at the port registers (ns)
    * - ``core_clk``
      - slow
-     - 23,805
-     - 3.018
-     - 4.080
-     - 3.433
+     - 23,801
+     - 3.001
+     - 3.754
+     - 3.331
    * - ``core_clk``
      - fast
-     - 23,805
-     - 1.293
-     - 1.706
-     - 1.468
+     - 23,801
+     - 1.282
+     - 1.592
+     - 1.413
    * - ``fabric_clk``
      - slow
      - 141
-     - 2.038
-     - 2.446
-     - 2.239
+     - 1.951
+     - 2.308
+     - 2.121
    * - ``fabric_clk``
      - fast
      - 141
-     - 0.866
-     - 1.027
-     - 0.946
+     - 0.803
+     - 0.947
+     - 0.873
    * - ``lane0_clk``
      - slow / fast
      - 85
-     - 1.699 / 0.713
-     - 2.089 / 0.882
+     - 1.871 / 0.771
+     - 2.191 / 0.902
      -
    * - ``lane1_clk``
      - slow / fast
      - 85
-     - 1.700 / 0.713
-     - 2.089 / 0.882
+     - 1.871 / 0.771
+     - 2.191 / 0.902
      -
    * - ``lane2_clk``
      - slow / fast
      - 85
-     - 1.703 / 0.714
-     - 2.093 / 0.883
+     - 1.874 / 0.772
+     - 2.195 / 0.904
      -
    * - ``lane3_clk``
      - slow / fast
      - 85
-     - 1.700 / 0.713
-     - 2.089 / 0.882
+     - 1.871 / 0.771
+     - 2.192 / 0.902
      -
    * - test clock, on all six ports (``shift``)
      - slow / fast
      -
      -
      -
-     - 3.421 / 1.463
+     - 3.318 / 1.408
 
 The chip balances its trees against the last column. The packet buffer's
 stream registers must be clocked at the block's ``core_clk`` pin plus the
@@ -722,11 +721,11 @@ corner, and are estimates.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS, in ``make signoff`` and with the release
-bars (``signoff run --release``). The block's own clock check fails, and
-its miss stands in the pending list with its figure.
+Both levels give SIGNOFF PASS in the parser mend rebuild, and every own
+check passes, so the pending list is empty. The partition's release bars
+(``signoff run --release``) pass, and the top's were not run on that build.
 
-.. list-table:: Verdicts, the release 1.2 run
+.. list-table:: Verdicts, the parser mend rebuild
    :header-rows: 1
 
    * - Level
@@ -736,33 +735,18 @@ its miss stands in the pending list with its figure.
      - ``SIGNOFF PASS``, 28 passed (29 with ``--release``)
      - none
    * - ``brx_top``
-     - ``SIGNOFF PASS``, 29 passed (30 with ``--release``)
+     - ``SIGNOFF PASS``, 29 passed (``--release`` not run)
      - none
    * - own checks
-     - 8 of 9 passed
-     - clock trees
+     - 10 of 10 passed
+     - none
 
-.. list-table:: Open misses, the release 1.2 run
-   :header-rows: 1
-
-   * - Level
-     - Check
-     - Figure
-     - Limit
-   * - own check
-     - clock trees, flat, slow (``core_clk``)
-     - skew 1.062 ns (insertion 4.080 ns passes), earliest 3.018 ns at
-       ``u_lane0/u_eb.read_count[2]_reg`` (early edge), latest 4.080 ns
-       at ``u_engine0.previous_word[58]_reg``
-     - 0.8 ns
-
-The skew figure runs from the earliest early arrival to the latest late
-one, so the 5% derates add about 0.3 ns to the spread of the late arrivals
-(0.745 ns). The partitions' registers arrive ahead of the top's, and the
-top's latest registers are AAL5 engine 0's previous word and context
-registers behind their gates. The lane and fabric trees pass, and so does
-the fast corner. No timing check fails on the core tree: flat timing passes
-in both modes at both corners.
+The flat core clock skew, open in release 1.2 at 1.062 ns, is 0.753 ns
+against its 0.8 ns limit. It runs from the earliest early arrival to the
+latest late one, so the 5% derates add about 0.3 ns to the spread of the
+late arrivals (0.437 ns). The earliest sink is a pair register of
+``u_lane1`` (3.001 ns, early edge) and the latest an SRAM clock pin of
+``u_lane0`` (3.754 ns).
 
 These were not run or not checked:
 

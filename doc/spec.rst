@@ -1467,7 +1467,8 @@ The partition's draw was repeated at a7fceb1 with the same result and the
 same three survivors (575 s for the mutant runs). The top's draw was not
 repeated. The sign-offs of the parser mend run drew the same survivors at
 the top (26 of 30, 20 of 20 in control logic) and, with the tests of the
-second table below, at the partition (28 of 30, 19 of 20).
+second table below, at the partition (28 of 30, 19 of 20), and so did the
+sign-offs of the parser mend rebuild.
 
 No port can show these survivors, so none of them has a test. Each was
 reproduced in a copy of the RTL with that mutation. The counter's mutation

@@ -320,3 +320,23 @@ did not produce the figure.
      - 0
      - 1,746,021
      - :doc:`2026-12-25-lane-parser-layout`
+   * - parser mend rebuild
+     - ``brx_lane``
+     - sign-off PASS (0cc0bb2)
+     - 0.954
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 339,616
+     - :doc:`2026-12-25-lane-parser-rebuild`
+   * - parser mend rebuild
+     - ``brx_top``
+     - sign-off PASS (0cc0bb2), every own check passes
+     - 0.200
+     - 0
+     - 0.010
+     - 0
+     - 0
+     - 1,779,335
+     - :doc:`2026-12-25-lane-parser-rebuild`

@@ -14,50 +14,49 @@ The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`).
 
-![brx_top routed (parser mend run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_lane_parser.png)
+![brx_top routed (parser mend rebuild): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_parser_rebuild.png)
 
 ## Targets and results
 
-Figures come from the layout of the parser mend, built from 068cd8f and
-signed off with the bench of c38ae4d, recorded in
-`runs/2026-12-25-lane-parser-layout.rst` (parser mend run), unless the row
-names another run. Timing is extracted, with 5% OCV and the locked
-uncertainties. That layout is not signed off: the rows marked "miss" are
-open in `signoff/pending`.
+Figures come from the full rebuild of 0cc0bb2 after the parser mend,
+signed off at a8b9736 (partition) and 47bc8f4 (top), which change only
+`signoff/pending`, and recorded in
+`runs/2026-12-25-lane-parser-rebuild.rst` (parser mend rebuild). Timing is
+extracted, with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +0.809 / -0.285 ns (top: miss) | parser mend |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.066 / +0.041 ns | parser mend |
-| Core clock insertion, flat, slow | 5.1 ns | 3.875 ns | parser mend, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 0.875 ns (miss; 1.062 ns in release 1.2) | parser mend, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 1.344 / 0.296 ns | parser mend, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 1.913 / 0.333 ns | parser mend, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 60 / 171.6 ps (top: miss, 8 pins) | parser mend |
-| Port skew in shift, slow (partition / top) | 1.5 ns | 0.795 / 1.659 ns (top: miss) | parser mend |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 1.079 / 1.070 ns | parser mend, check-gray |
-| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | parser mend, check-latency |
-| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | parser mend (bench) |
-| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | parser mend (bench) |
-| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | parser mend, check-diffdelay |
-| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | parser mend |
-| Cells, placed and routed (partition / top) | - | 19,429 / 88,208 | parser mend |
-| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | parser mend (sign-off `macros`) |
-| Partition utilization, routed | 56% | 55.6% | parser mend, check-outline |
-| Channels between partitions | 40 um | 39.84 um | parser mend, check-outline |
-| Die aspect | 2:1 (1.9 to 2.1) | 1.990 | parser mend |
-| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,855,209 / 11,322,926 um2 (miss) | parser mend |
-| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.372% / 0.558% / 0.919% | parser mend, check-ir |
-| Power on the workload run (top, partitions included) | - | 63.51 mW (partition 9.03 mW) | parser mend |
-| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | parser mend |
-| Line / branch coverage, top | 90% / 90% | 99.42% / 98.39% | parser mend |
-| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 20 of 20) | parser mend |
-| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | parser mend, check-scan |
-| Control outputs unknown after reset | none | none | parser mend, check-xprop |
-| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | parser mend |
-| Slew / capacitance / fanout (top) | none over | 0 / 0 / 2 clock pins (miss) | parser mend |
-| Antenna (partition / top) | clean | clean / clean | parser mend |
-| DRC / LVS (partition / top) | clean | clean / clean / clean | parser mend |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +0.954 / +0.200 ns | parser mend rebuild |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.062 / +0.010 ns | parser mend rebuild |
+| Core clock insertion, flat, slow | 5.1 ns | 3.754 ns | parser mend rebuild, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 0.753 ns | parser mend rebuild, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.195 / 0.321 ns | parser mend rebuild, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.308 / 0.356 ns | parser mend rebuild, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 86.9 / 62.6 ps | parser mend rebuild |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.268 / 1.264 ns | parser mend rebuild |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.459 / 0.615 ns | parser mend rebuild, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | parser mend rebuild, check-latency |
+| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | parser mend rebuild (bench) |
+| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | parser mend rebuild (bench) |
+| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | parser mend rebuild, check-diffdelay |
+| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | parser mend rebuild |
+| Cells, placed and routed (partition / top) | - | 19,182 / 90,243 | parser mend rebuild |
+| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | parser mend rebuild (sign-off `macros`) |
+| Partition utilization, routed | 56% | 55.5% | parser mend rebuild, check-outline |
+| Channels between partitions | 40 um | 39.84 um | parser mend rebuild, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | parser mend rebuild |
+| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | parser mend rebuild |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.401% / 0.628% / 1.000% | parser mend rebuild, check-ir |
+| Power on the workload run (top, partitions included) | - | 59.83 mW (partition 7.77 mW) | parser mend rebuild |
+| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | parser mend rebuild |
+| Line / branch coverage, top | 90% / 90% | 99.42% / 98.40% | parser mend rebuild |
+| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 19 of 20 / 20 of 20) | parser mend rebuild |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | parser mend rebuild, check-scan |
+| Control outputs unknown after reset | none | none | parser mend rebuild, check-xprop |
+| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | parser mend rebuild |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | parser mend rebuild |
+| Antenna (partition / top) | clean | clean / clean | parser mend rebuild |
+| DRC / LVS (partition / top) | clean | clean / clean at both levels | parser mend rebuild |
 
 The block has about 102,000 synthesized cells against the requirements'
 estimate of about 70,000, because the top has 48,633 against the 18,000
@@ -69,48 +68,33 @@ contexts each took more than estimated.
 
 ## Release
 
-Release 1.2 (the commit tagged `v1.2`) is the last release. It gave SIGNOFF
-PASS at both levels with the flat core clock skew open
+Release 1.2 (the commit tagged `v1.2`) is the last release
 (`runs/2026-12-23-release-1.2.rst`). Since then the partition's parser has
 been mended (cut cells, headers corrected to the idle pattern, and the lane
-reset's path into the read side of the elastic buffer), and both levels
-were laid out again from 068cd8f with the core tree built to the corrected
-budget. That layout is not signed off:
+reset's path into the read side of the elastic buffer), the core tree has
+been built to the corrected budget, the partition's outline has been pinned
+at its RTL-freeze size, and the routed top gets a setup repair by sizing.
+One clean rebuild of 0cc0bb2 carries all of it and is signed off at both
+levels:
 
 | Level or check | Verdict |
 |---|---|
-| `brx_lane` sign-off | SIGNOFF OPEN, 27 checks passed; open: goals (die area) |
-| `brx_top` sign-off | SIGNOFF FAIL, 24 checks passed; failed: slack, clocks, electrical (in `signoff/pending`, listed after the run had started), levels (it read the partition's earlier FAIL run; against the last, OPEN); open: goals |
-| Own checks | 8 of 10 pass (latency, differential delay, four-state reset, scan at both levels, Gray buses, IR drop, outline); clocks and flat timing fail |
+| `brx_lane` sign-off | SIGNOFF PASS, 28 checks passed (29 with the release bars) |
+| `brx_top` sign-off | SIGNOFF PASS, 29 checks passed |
+| Own checks | 10 of 10 pass (latency, differential delay, four-state reset, scan at both levels, Gray buses, clock trees, flat timing, IR drop, outline) |
 
-Open in `signoff/pending`:
+The top's release bars (`signoff run --release`) were not run on this
+build, so it carries no release tag. `signoff/pending` is empty.
 
-- Die area of both levels: the floorplan followed the mended RTL's
-  synthesized area, and the partition came out two sites wider. The
-  partition's outline is now pinned at its size at RTL freeze
-  (`FROZEN_CORE`, e8703f0), which a floorplan and placement confirm, but
-  no full rebuild has carried it yet.
-- Top setup -0.285 ns on the counter increment of the register bank, top
-  clock fanout (two leaf nets of 17 and 13 loads), clock slew (171.6 ps on
-  8 pins) and shift port skew (1.659 ns). All four follow the new core
-  tree, whose trims after the tree stage add loads and move the core mean
-  0.4 ns later than in release 1.2. The setup miss now has an ECO stage on
-  the routed top (`ECO_SIZING`, 2b239f4): on this layout's database it
-  resized 4 cells, and sign-off read +0.046 ns of setup (slack, routing and
-  antenna only). The other three need a change of the tree.
-- Flat core clock skew 0.875 ns against 0.8 ns (1.062 ns in release 1.2),
-  after four attempts. The trim on the routed top is not in the flow.
-
-Every ECO stage of the flow ran in this layout except the top's setup
-sizing, which was added after it. No ECO script or RTL patch is kept
-outside the flow.
+Every ECO stage of the flow ran in this rebuild, the top's setup sizing
+included. No ECO script or RTL patch is kept outside the flow.
 
 ## Hand-off
 
 `make handoff`, run on the sign-off build, writes each level's views and
 reports to `build/handoff/LEVEL/`. The files below came from the build of
-the release 1.2 run (`runs/2026-12-23-release-1.2.rst` has excerpts of the
-reports).
+the parser mend rebuild (`runs/2026-12-25-lane-parser-rebuild.rst` has
+excerpts of the reports).
 
 | View or report | `brx_lane` | `brx_top` |
 |---|---|---|
