@@ -16,7 +16,7 @@ Clock fanout
    those loads in the tree stage's database, so the trims at global route
    were not their cause. In the tree stage, a late gated branch is rebuilt
    with copies of its gate, and the copies are driven by buffers of eight
-   hung on the gate's old tap. Eleven gates were rebuilt in that run, 30 to
+   hung on the gate's old tap. Eleven gates were rebuilt in that run, 26 to
    33 copies each, and where several gates shared one tap, every gate's
    copy drivers landed on the same net::
 
@@ -34,8 +34,9 @@ Clock fanout
 
 Clock slew
    The eight pins over 150 ps sat behind gate copies with three to five
-   registers. Timed on the earlier run's routed top with sign-off's typical
-   SPEF, copies sized to 30 fF on the estimate gave 141 to 172 ps::
+   registers. Timed in sta on the earlier run's routed top with sign-off's
+   typical SPEF, copies sized to 30 fF on the estimate reached up to
+   172 ps::
 
        u_engine0.buffer_entry[1].entry[3]_reg/CLK 0.172 net clock_gate_clone_net_121 driver clock_gate_clone_121/GCLK sg13g2_slgcp_1 loads 3
 
