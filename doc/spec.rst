@@ -198,27 +198,33 @@ is given in the Interface chapter under Resets. The mechanisms behind it are
 these.
 
 Elastic buffer
-   A reset moves a Gray pointer by many bits at once, and no synchronizer on
-   the other side may sample that move. Either domain's reset therefore
-   resets both sides of the buffer. The lane side (the receiver, the write
-   pointer and the read pointer's synchronizer) takes the AND of the two raw
-   resets through a ``reset_sync`` of the lane clock, so either reset clears
-   it at once. The read side (the read pointer, the write pointer's
-   synchronizer and the three-word output queue) is reset by a two-stage
-   synchronizer of ``lane_rst_n`` in the core clock, on both edges, which
-   ``core_rst_n`` clears at once. The parser reads the output queue through
-   logic, and a clear between two core edges could leave the parser's
-   registers with a mix of old and new inputs. Through the synchronizer the
-   read side changes only just after a core edge, and a lane reset reaches
-   it on the second edge after the pin falls. The lane reset's minimum width
-   (see Resets in the Integration notes) keeps the write side in reset until
-   then, so both pointers are zero while both sides are held. Each side is
-   released on its own clock. The receiver then ignores bytes until the next
-   start-of-cell byte, so a flush never splits a cell. The parser takes the
-   read side's live level, a ``core_clk`` register, with no synchronizer of
-   its own, and acts on it as a synchronous clear, because the rest of the
-   core domain keeps running. It drops its partial cell, keeps its page for
-   the next cell and counts the drop in ``CNT_FRAMING``.
+   A reset moves a Gray pointer by many bits at once, so either domain's
+   reset resets both sides of the buffer. The lane side (the receiver, the
+   write pointer and the read pointer's synchronizer) takes the AND of the
+   two raw resets through a ``reset_sync`` of the lane clock, so either
+   reset clears it at once. The read side (the read pointer, the write
+   pointer's synchronizer and the three-word output queue) is reset by a
+   two-stage synchronizer of ``lane_rst_n`` in the core clock, on both
+   edges, which ``core_rst_n`` clears at once. The parser reads the output
+   queue through logic, and a clear between two core edges could leave the
+   parser's registers with a mix of old and new inputs. Through the
+   synchronizer the read side changes only just after a core edge, and a
+   lane reset reaches it on the second edge after the pin falls. The write
+   side is cleared at once, so the read side's synchronizer of the write
+   pointer can take the write pointer's move to zero before the read side's
+   reset lands. A word then needs two more core edges (the read into
+   ``in_flight``, then the output queue) to reach the parser, and the read
+   side's reset clears both first, since the 5.0 ns bounds on the lane
+   reset's path and on the Gray bus keep that reset at most one edge behind
+   the moved pointer. The lane reset's minimum width (see Resets in the
+   Integration notes) keeps the write side in reset until the read side's
+   reset has landed. Each side is released on its own clock. The receiver
+   then ignores bytes until the next start-of-cell byte, so a flush never
+   splits a cell. The parser takes the read side's live level, a
+   ``core_clk`` register, with no synchronizer of its own, and acts on it as
+   a synchronous clear, because the rest of the core domain keeps running.
+   It drops its partial cell, keeps its page for the next cell and counts
+   the drop in ``CNT_FRAMING``.
 
 Register bridge
    The other domain's reset reaches each half of ``csr_bridge`` through a
