@@ -1245,9 +1245,12 @@ larger than the 64 us unit of stored times. Each run is selected by
    * - ``order``
      - duplicates, late and beyond-window cells, periodic losses, a gap of
        210 SIDs, the low-rate case (one cell every 212 us with odd SIDs
-       1,000 us late), random and bursty ``tready``
+       1,000 us late), random and bursty ``tready``, a head bypassed while a
+       beyond-window cell waits, a beyond-window SID bypassed once ``E(g)``
+       reaches it
      - SID order, frame contents, no good cell declared lost, recovery within
-       one timeout, duplicate, late, beyond and lost counters
+       one timeout, duplicate, late, beyond and lost counters, ``GROUP_STATE``
+       and ``GROUP_LOST`` after each bypass
    * - ``lengths``
      - every payload length mod 48 and longer frames, CRC and length errors,
        OAM and RM cells inside and between frames, single frames for latency

@@ -1956,6 +1956,103 @@ module brx_tb;
     end
   endtask
 
+  // head bypassed behind a beyond-window cell
+  task automatic order_beyond_head();
+    brx_cell first;
+    brx_cell head;
+    brx_cell missing[$];
+    brx_cell target;
+    brx_cell cells[$];
+    int due_us;
+    set_enable('hFF);
+    first = one_cell(0, 20);
+    put(2, 0, first);
+    wait_sent(first);
+    wait_us(2.0);
+
+    head = one_cell(0, 20);
+    segment(0, 127 * 48 - 8, missing);
+    target = one_cell(0, 20);
+    foreach (missing[i]) begin
+      missing[i].fate = FATE_LOST;
+      missing[i].sent = 1;
+    end
+    target.fate = FATE_LOST;
+    exp_beyond[0]++;
+    put(3, 0, target);
+    wait_sent(target);
+    wait_us(1.0);
+    put(2, 0, head);
+    wait_sent(head);
+    wait_us(2.0);
+    due_us = sweep_us_at(target.done_ns) + timeout_us;
+    if (head.done_ns + 3_000.0 > sweep_us_ns(due_us - 1))
+      fail("bench: group 0 head sent too near the loss");
+    expect_reg(group_reg(0, GROUP_STATE), 32'h000B_0000 | (head.sid + 1) % 4096,
+               "group 0 GROUP_STATE after its head, with a beyond-window cell waiting");
+    ahb_sync();
+
+    wait_until(sweep_us_ns(due_us + 1) + 5_000.0);
+    expect_reg(group_reg(0, GROUP_STATE), 32'h0009_0000 | (target.sid + 1) % 4096,
+               "group 0 GROUP_STATE one timeout after the beyond-window cell");
+    expect_reg(group_reg(0, GROUP_LOST), count_fate(0, FATE_LOST), "group 0 GROUP_LOST one timeout after the beyond-window cell");
+    segment(0, 100, cells);
+    foreach (cells[i])
+      put(2 + i % 2, 0, cells[i]);
+    wait_groups(1, 20.0);
+  endtask
+
+  // beyond-window SID bypassed as the head
+  // the cell before it is stored late in a 64 us unit, and the beyond-window
+  // cell comes just before that cell's timeout, so the missing SIDs are
+  // stepped over while the beyond-window cell is still young
+  task automatic order_target_head();
+    brx_cell missing[$];
+    brx_cell stored;
+    brx_cell target;
+    brx_cell early;
+    logic [31:0] value;
+    int unit;
+    int due_us;
+    segment(1, 127 * 48 - 8, missing);
+    stored = one_cell(1, 20);
+    target = one_cell(1, 20);
+    early = copy_cell(target);
+    foreach (missing[i]) begin
+      missing[i].fate = FATE_LOST;
+      missing[i].sent = 1;
+    end
+    exp_beyond[1]++;
+
+    unit = (sweep_us_at($realtime) + 7) / 64;
+    wait_until(sweep_us_ns(64 * unit + 57));
+    put(0, 1, stored);
+    wait_sent(stored);
+    if (stored.done_ns + 500.0 > sweep_us_ns(64 * unit + 64))
+      fail("bench: group 1 cell stored after its unit");
+    wait_until(sweep_us_ns(64 * unit + 60 + timeout_us) - 500.0);
+    put(1, 1, early);
+    wait_sent(early);
+    if (early.done_ns + 1_500.0 > sweep_us_ns(64 * unit + 63 + timeout_us))
+      fail("bench: group 1 beyond-window cell too near the loss");
+
+    due_us = sweep_us_at(early.done_ns) + timeout_us;
+    do
+      reg_read(group_reg(1, GROUP_STATE), value);
+    while (int'(value[11:0]) != target.sid && $realtime < sweep_us_ns(due_us) - 3_000.0);
+    if (int'(value[11:0]) != target.sid) begin
+      fail($sformatf("group 1 GROUP_STATE %08x, expected E(g) at the beyond-window SID %0d", value, target.sid));
+      return;
+    end
+    put(0, 1, target);
+    wait_sent(target);
+    wait_us(2.0);
+    expect_reg(group_reg(1, GROUP_STATE), 32'h0009_0000 | (target.sid + 1) % 4096,
+               "group 1 GROUP_STATE after the bypass of its beyond-window SID");
+    expect_reg(group_reg(1, GROUP_LOST), count_fate(1, FATE_LOST), "group 1 GROUP_LOST after the bypass of its beyond-window SID");
+    ahb_sync();
+  endtask
+
   task automatic test_order();
     start_test(20.002, 19.998, 20.004, 19.996);
     map_pair(0, 1, 1);
@@ -1972,6 +2069,8 @@ module brx_tb;
       map_pair(l, 6, 6);
       map_pair(l, 7, 7);
     end
+    map_pair(2, 0, 0);
+    map_pair(3, 0, 0);
     apply_pairs();
     reg_write(REG_TIMEOUT, 16);
     set_enable('hFE);
@@ -1996,7 +2095,11 @@ module brx_tb;
     join
     feed_on = 0;
     drain();
-    check_all('hFE);
+    fork
+      order_beyond_head();
+      order_target_head();
+    join
+    check_all('hFF);
   endtask
 
   // AAL5 lengths, CRC and length errors, OAM cells, end-of-frame latency
