@@ -80,6 +80,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 repair_new_nets
 
+# diodes for block pins and gates that the repair moved to new nets
+if {[place_pin_diodes eco]} {
+  global_connect
+  detailed_placement
+}
+
 # An incremental route kept 133,000 violations after three passes on the partition, where the
 # wires it had to keep included off-grid jogs into SRAM pins and ports that the router can't
 # read back.

@@ -141,6 +141,10 @@ puts "slew and capacitance violations on the rerouted wires: $violations"
 if {$violations > 0} {
   repair_routed_design
   repair_new_nets
+  if {[place_pin_diodes eco_final]} {
+    global_connect
+    detailed_placement
+  }
   reroute 5_4_eco
   write_db $database
   extract_corners 5_4_eco

@@ -15,45 +15,12 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A hardened block's abstract has no antenna values, so each net that crosses its edge gets a
-# diode beside each block input and beside each gate that the block drives.
-if {[info exists ::env(PARTITION_MASTER)]} {
-  set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set targets {}
-      if {[$iterm isInputSignal]} {
-        lappend targets $iterm
-      } else {
-        foreach other [$net getITerms] {
-          if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-            lappend targets $other
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [$target getAvgXY] - x y
-        set name "antenna_[incr count]"
-        set cell [odb::dbInst_create $block $diode $name]
-        $cell setLocation [expr {int($x)}] [expr {int($y)}]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-      }
-    }
-  }
-  puts "$count diodes at the partitions' edges"
-  global_connect
-  detailed_placement
-}
+# diodes beside block pins, before the first route
+source [file join [file dirname [info script]] diodes.tcl]
+keep_sram_pins_low
+place_pin_diodes grt
+global_connect
+detailed_placement
 
 global_route -congestion_iterations 50 -congestion_report_file [file join $::env(REPORTS) 5_1_congestion.rpt] -verbose
 
@@ -108,6 +75,10 @@ repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGI
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 global_route -start_incremental
+
+# diodes again, for block pins and gates that the repairs moved to new nets
+place_pin_diodes grt_repair
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) 5_1_congestion_diodes.rpt]
 check_placement -verbose

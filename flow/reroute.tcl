@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] diodes.tcl]
+
 # slew and capacitance repair on extracted wires, scan_mode judged as well
 proc repair_routed_design {} {
   unset_case_analysis [get_ports scan_mode]
@@ -24,6 +26,7 @@ proc reroute {stage} {
   foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  keep_sram_pins_low
   global_route -congestion_iterations 50 -verbose
   set drc_report [file join $::env(REPORTS) ${stage}_drc.rpt]
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

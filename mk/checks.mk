@@ -9,7 +9,7 @@ each_level = +@status=0; for level in $(1); do \
 # the partition alone is checked with CHECK_LEVELS=brx_lane.
 CHECK_LEVELS ?= brx_lane brx_top
 
-.PHONY: check-gray check-clocks check-flat check-ir check-outline
+.PHONY: check-gray check-clocks check-flat check-ir check-outline check-antenna
 
 # Gray buses and clock trees on the routed databases as they stand, the partition alone and the
 # top flat with its partitions inside it
@@ -26,6 +26,12 @@ check-flat:
 # static drop of each level and of both together, the partition first since the top draws its power
 check-ir:
 	$(call each_level,brx_lane brx_top,check-ir-level)
+
+# Antenna ratios on each level's GDS, with the metal and gates inside the partitions and SRAMs.
+# The deck must first find the fault in tests/cases/antenna_fault.py.
+check-antenna:
+	$(call each_level,brx_lane,check-antenna-fault)
+	$(call each_level,brx_lane brx_top,check-antenna-level)
 
 # utilization, outline and partition row of the routed databases
 check-outline:
@@ -80,7 +86,8 @@ define flat_script
 	  echo "$(DESIGN) flat timing $(1) $(2): failed, see $(LOGS)/flat_timing_$(1)_$(2).log"; exit 1; fi
 endef
 
-.PHONY: check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast check-ir-level check-outline-level
+.PHONY: check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast check-ir-level check-outline-level \
+  check-antenna-fault check-antenna-level
 
 check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast: check-flat-%:
 	$(call flat_script,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
@@ -96,6 +103,46 @@ check-ir-level:
 	if [ -f $$report ]; then grep -E "^(Static|VDD|VSS) |^power:|^FAIL|^PASS" $$report; fi; \
 	if [ $$status != 0 ] || ! tail -n 1 $$report 2>/dev/null | grep -q "^PASS"; then \
 	  echo "$(DESIGN) IR drop: failed, see $(LOGS)/ir_drop.log"; exit 1; fi
+
+# The kit's antenna deck lets a diode or driver anywhere on a net protect its gates on every
+# layer. This copy of it, made at run time, counts one only from the layer that joins it to the
+# gate, as the charge builds up while the layers are made. A ratio up to ANTENNA_STAND may stand.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STAND = 220
+ANTENNA_DECK = $(FLOW_BUILD)/antenna/antenna_strict.drc
+
+$(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 4 || { echo "the kit's antenna deck has changed: $@.new"; exit 1; }
+	mv $@.new $@
+
+# $(1) GDS, $(2) top cell, $(3) report folder
+define antenna_deck
+	@mkdir -p $(3)
+	@rm -f $(3)/antenna_strict.lyrdb $(3)/antenna_strict.txt
+	@klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3))/antenna_strict.lyrdb \
+	  -rd threads=$(THREADS) > $(3)/antenna_strict.log 2>&1 || { tail -n 20 $(3)/antenna_strict.log; exit 1; }
+endef
+
+check-antenna-fault: $(ANTENNA_DECK)
+	@mkdir -p $(FLOW_BUILD)/antenna
+	@klayout -b -r tests/cases/antenna_fault.py -rd target=$(FLOW_BUILD)/antenna/antenna_fault.gds
+	$(call antenna_deck,$(FLOW_BUILD)/antenna/antenna_fault.gds,antenna_fault,$(FLOW_BUILD)/antenna)
+	@if python3 scripts/antenna_strict.py $(FLOW_BUILD)/antenna/antenna_strict.lyrdb $(ANTENNA_STAND) \
+	  > $(FLOW_BUILD)/antenna/antenna_strict.txt; then cat $(FLOW_BUILD)/antenna/antenna_strict.txt; \
+	  echo "the strict antenna deck missed the fault in tests/cases/antenna_fault.py"; exit 1; fi
+	@grep -q "^FAIL: 1 antenna faults" $(FLOW_BUILD)/antenna/antenna_strict.txt || \
+	  { cat $(FLOW_BUILD)/antenna/antenna_strict.txt; echo "tests/cases/antenna_fault.py: one fault expected"; exit 1; }
+	@echo "tests/cases/antenna_fault.py: the strict antenna deck finds its one fault"
+
+check-antenna-level: $(ANTENNA_DECK)
+	@test -f $(RESULTS)/6_final.gds || { echo "$(DESIGN): $(RESULTS)/6_final.gds is missing"; exit 1; }
+	$(call antenna_deck,$(RESULTS)/6_final.gds,$(DESIGN),$(REPORTS))
+	@set -o pipefail; python3 scripts/antenna_strict.py $(REPORTS)/antenna_strict.lyrdb $(ANTENNA_STAND) \
+	  | tee $(REPORTS)/antenna_strict.txt | grep -v "^stands" || \
+	  { echo "$(DESIGN) strict antenna check: failed, see $(REPORTS)/antenna_strict.txt"; exit 1; }
 
 check-outline-level:
 	@test -f $(CHECK_DATABASE) || { echo "$(DESIGN): $(CHECK_DATABASE) is missing"; exit 1; }

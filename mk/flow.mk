@@ -130,7 +130,7 @@ release-own-checks:
 	status=$$?; echo "own checks: $$(tail -n 1 $(FLOW_BUILD)/signoff/own_checks.txt), $$(date -u '+%H:%M UTC')" >> $(RELEASE_LOG); exit $$status
 
 # Each check runs to its end whatever the others gave, since the run is to list every miss.
-OWN_CHECKS = latency diffdelay xprop scan-lane scan-top gray clocks flat ir outline
+OWN_CHECKS = latency diffdelay xprop scan-lane scan-top gray clocks flat ir outline antenna
 own_check_latency = check-latency
 own_check_diffdelay = check-diffdelay
 own_check_xprop = check-xprop
@@ -141,6 +141,7 @@ own_check_clocks = check-clocks
 own_check_flat = check-flat
 own_check_ir = check-ir
 own_check_outline = check-outline
+own_check_antenna = check-antenna
 OWN_CHECKS_OUT = $(FLOW_BUILD)/signoff/own_checks
 
 .PHONY: own-checks
@@ -247,11 +248,11 @@ CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
   SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_LAYERS SIGNAL_SLEW_LIMIT $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS) \
   CLOCK_WIRE_RC CLOCK_TAIL CLOCK_CLONE_SINKS CLOCK_CLONE_LOAD CLOCK_CLONE_DRIVER \
   $(if $(PARTITION_LATENCY),PARTITION_CLOCK_CELLS PARTITION_CLOCK_STEP PARTITION_LATENCY_OFFSET)
-GRT_SETTINGS = SIGNAL_LAYERS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_SLEW_LIMIT \
+GRT_SETTINGS = SIGNAL_LAYERS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN MACRO_HALO SETUP_MARGIN HOLD_MARGIN REPAIR_MARGIN SIGNAL_SLEW_LIMIT \
   $(if $(GRT_SETUP_MARGIN),GRT_SETUP_MARGIN) CTS_SKEW_WINDOW CTS_SKEW_BUFFER CTS_CLUSTER_DIAMETER CLOCK_WIRE_RC \
   $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS) $(if $(PARTITION_LATENCY),PARTITION_CLOCK_CELLS PARTITION_CLOCK_STEP PARTITION_LATENCY_OFFSET)
 ROUTE_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN
-ECO_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ECO_REPAIR ECO_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES \
+ECO_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN MACRO_HALO ECO_REPAIR ECO_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES \
   $(if $(ECO_SIZING),ECO_SIZING) \
   $(if $(SHIFT_ALIGN_SWAP),SHIFT_ALIGN_SWAP SHIFT_ALIGN_LEAD) \
   $(if $(CLOCK_TRIM_WINDOW),CLOCK_TRIM_WINDOW CTS_SKEW_BUFFER CTS_CLUSTER_DIAMETER $(if $(CTS_SKEW_MACROS),CTS_SKEW_MACROS))
@@ -284,16 +285,16 @@ flow-shift-hold:
 	$(call stage,4_shift,4_shift.odb,$(RESULTS)/4_cts.hash flow/shift_hold.tcl flow/load.tcl flow/rc.tcl $(SDC_SHIFT),HOLD_MARGIN SHIFT_OUTPUT_MARGIN SHIFT_OUTPUT_CELL DONT_USE_CELLS SIGNAL_LAYERS,$(OPENROAD) flow/shift_hold.tcl)
 
 flow-global-route:
-	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC) $(PARTITION_LATENCY),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)
+	$(call stage,5_1_grt,5_1_grt.odb,$(RESULTS)/4_shift.hash flow/global_route.tcl flow/diodes.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC) $(PARTITION_LATENCY),$(GRT_SETTINGS),$(OPENROAD) flow/global_route.tcl)
 
 flow-route:
 	$(call stage,5_2_route,5_2_route.odb,$(RESULTS)/5_1_grt.hash flow/route.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ROUTE_SETTINGS),$(OPENROAD) flow/route.tcl)
 
 flow-eco:
-	$(call stage,5_3_eco,5_3_eco.odb,$(RESULTS)/5_2_route.hash flow/eco.tcl flow/reroute.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
+	$(call stage,5_3_eco,5_3_eco.odb,$(RESULTS)/5_2_route.hash flow/eco.tcl flow/reroute.tcl flow/diodes.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
 
 flow-eco-final:
-	$(call stage,5_4_eco,5_4_eco.odb,$(RESULTS)/5_3_eco.hash flow/eco_final.tcl flow/reroute.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco_final.tcl)
+	$(call stage,5_4_eco,5_4_eco.odb,$(RESULTS)/5_3_eco.hash flow/eco_final.tcl flow/reroute.tcl flow/diodes.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco_final.tcl)
 
 flow-final:
 	$(call stage,6_final,6_final.odb,$(RESULTS)/5_4_eco.hash flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)

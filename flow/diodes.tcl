@@ -1,0 +1,133 @@
+# Diodes beside the pins of hardened blocks. The abstracts of a partition and of an SRAM give no
+# antenna figures for the metal and gates inside them, so check_antennas can't see a net that
+# breaks the rule once they are counted (an SRAM's own wire is up to 41% of the limit). Each
+# input of a partition or SRAM gets a diode beside it, and so does each gate that a partition
+# drives. A tied input is left out, since it has a tie cell of its own within 5 um, whose drain
+# protects it.
+
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc diode_targets {block} {
+  set targets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set partition [expr {[info exists ::env(PARTITION_MASTER)] && [$master getName] eq $::env(PARTITION_MASTER)}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [is_tied $net]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } elseif {$partition && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {[$load isInputSignal] && ![is_diode $load_inst] && ![[$load_inst getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# A target keeps the diode that it has on its own net within reach: the halo and a few rows for
+# a macro pin, a few rows for a gate. A repair that buffers the net can leave the diode on the
+# other side of the buffer, so the pass is repeated after each repair.
+proc place_pin_diodes {label} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set macro_reach [expr {($::env(MACRO_HALO) + 40) * $dbu}]
+  set cell_reach [expr {20 * $dbu}]
+  set targets [diode_targets $block]
+  set added 0
+  foreach target $targets {
+    set net [$target getNet]
+    lassign [$target getAvgXY] - x y
+    set reach [expr {[[[$target getInst] getMaster] isBlock] ? $macro_reach : $cell_reach}]
+    set covered 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_diode $inst]} {
+        lassign [$inst getLocation] diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+          set covered 1
+          break
+        }
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set name "pin_diode_${label}_[incr added]"
+    set cell [odb::dbInst_create $block $diode $name]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+  }
+  puts "pin diodes, $label: [llength $targets] block pins and gates, $added diodes added"
+  return $added
+}
+
+# A diode protects an SRAM's own long wires on Metal2 and Metal3 only if it joins the pin on
+# those layers. In the halo along each SRAM's pin edge the global router therefore gets no
+# capacity on the upper layer of that edge's direction (Metal4 across a north or south edge,
+# Metal5 across an east or west one), so that the wires there from the diodes and drivers to the
+# pins stay on Metal2 and Metal3.
+proc keep_sram_pins_low {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo $::env(MACRO_HALO)
+  set strips 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ([info exists ::env(PARTITION_MASTER)] && [$master getName] eq $::env(PARTITION_MASTER))} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    set distance [dict create south 0 north 0 west 0 east 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      dict incr distance south [expr {round($y - $y0)}]
+      dict incr distance north [expr {round($y1 - $y)}]
+      dict incr distance west [expr {round($x - $x0)}]
+      dict incr distance east [expr {round($x1 - $x)}]
+    }
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+    switch $edge {
+      south { set strip [list $x0 [expr {$y0 - $halo}] $x1 $y0]; set layer Metal4 }
+      north { set strip [list $x0 $y1 $x1 [expr {$y1 + $halo}]]; set layer Metal4 }
+      west { set strip [list [expr {$x0 - $halo}] $y0 $x0 $y1]; set layer Metal5 }
+      east { set strip [list $x1 $y0 [expr {$x1 + $halo}] $y1]; set layer Metal5 }
+    }
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+    puts [format "pin strip of %s: %s edge, no %s from %.2f %.2f to %.2f %.2f" [$inst getName] $edge $layer {*}$strip]
+    incr strips
+  }
+  return $strips
+}
