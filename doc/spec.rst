@@ -997,7 +997,10 @@ Diodes at block pins
    each SRAM's pin edge the global router therefore has no capacity on the
    upper layer that runs across the edge (Metal4 at a north or south edge,
    Metal5 at an east or west one), so the wires from the diodes and drivers
-   to the pins stay on Metal2 and Metal3 there.
+   to the pins stay on Metal2 and Metal3 there. The partition's four SRAMs
+   have such strips. The top's two window SRAMs have none, because their
+   pins face each other across the 240 um window gap, and Metal5 there is
+   one of the two layers that carry the strip's traffic from west to east.
 
 Data slew in the top
    The kit's cells allow 2.5 ns of slew, and repair to 40% under that left

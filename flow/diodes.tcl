@@ -89,15 +89,20 @@ proc place_pin_diodes {label} {
 # those layers. In the halo along each SRAM's pin edge the global router therefore gets no
 # capacity on the upper layer of that edge's direction (Metal4 across a north or south edge,
 # Metal5 across an east or west one), so that the wires there from the diodes and drivers to the
-# pins stay on Metal2 and Metal3.
+# pins stay on Metal2 and Metal3. The top's two window SRAMs get no such strip: their pins face
+# each other across the 240 um window gap, and Metal5 there is one of the two layers that carry
+# the strip's traffic from west to east. The strict antenna check judges their diodes alone.
 proc keep_sram_pins_low {} {
+  if {[info exists ::env(PARTITION_MASTER)]} {
+    return 0
+  }
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set halo $::env(MACRO_HALO)
   set strips 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || ([info exists ::env(PARTITION_MASTER)] && [$master getName] eq $::env(PARTITION_MASTER))} {
+    if {![$master isBlock]} {
       continue
     }
     set box [$inst getBBox]
