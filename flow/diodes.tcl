@@ -86,14 +86,13 @@ proc place_pin_diodes {label} {
 }
 
 # A diode protects an SRAM's own long wires on Metal2 and Metal3 only if it joins the pin on
-# those layers. In the halo along each SRAM's pin edge the global router therefore gets no
-# capacity on the upper layer of that edge's direction (Metal4 across a north or south edge,
-# Metal5 across an east or west one), so that the wires there from the diodes and drivers to the
-# pins stay on Metal2 and Metal3. The top's two window SRAMs get no such strip: their pins face
-# each other across the 240 um window gap, and Metal5 there is one of the two layers that carry
-# the strip's traffic from west to east. The strict antenna check judges their diodes alone.
+# those layers. In the halo along the pin edge of each SRAM named in SRAM_PIN_STRIPS, the global
+# router therefore gets no capacity on the upper layer of that edge's direction (Metal4 across a
+# north or south edge, Metal5 across an east or west one), so that the wires there from the
+# diodes and drivers to the pins stay on Metal2 and Metal3. The strip also takes the SRAM's
+# outputs onto Metal2, which is why it is not given to every SRAM.
 proc keep_sram_pins_low {} {
-  if {[info exists ::env(PARTITION_MASTER)]} {
+  if {![info exists ::env(SRAM_PIN_STRIPS)]} {
     return 0
   }
   set block [ord::get_db_block]
@@ -102,7 +101,13 @@ proc keep_sram_pins_low {} {
   set strips 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    set named 0
+    foreach pattern $::env(SRAM_PIN_STRIPS) {
+      if {[string match $pattern [$master getName]]} {
+        set named 1
+      }
+    }
+    if {![$master isBlock] || !$named} {
       continue
     }
     set box [$inst getBBox]

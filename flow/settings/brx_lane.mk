@@ -93,6 +93,9 @@ REPAIR_MARGIN = 40
 ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
+# Metal2 and Metal3 only, along the elastic buffer's pins. On all four SRAMs the strips left bank
+# 0's outputs on Metal2 through the store band, and five of them over the SRAM's 64 fF limit.
+SRAM_PIN_STRIPS = RM_IHPSG13_2P_256x16_c2_bm_bist
 ROUTE_ITERATIONS = 64
 
 # repair on the routed wires, extracted at sign-off's RC
