@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_db [file join $::env(RESULTS) 5_4_eco.odb]
+read_db [file join $::env(RESULTS) 5_5_hold.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 

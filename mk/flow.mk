@@ -28,7 +28,7 @@ route-lane: cts-lane
 	$(call flow_run,brx_lane,flow-global-route flow-route flow-eco flow-eco-final)
 
 final-lane: route-lane
-	$(call flow_run,brx_lane,flow-final flow-gds)
+	$(call flow_run,brx_lane,flow-eco-hold flow-final flow-gds)
 
 abstract-lane: final-lane
 	$(call flow_run,brx_lane,flow-abstract)
@@ -54,7 +54,7 @@ route-top: cts-top
 	$(call flow_run,brx_top,flow-global-route flow-route flow-eco flow-eco-final)
 
 final-top: route-top
-	$(call flow_run,brx_top,flow-final flow-gds)
+	$(call flow_run,brx_top,flow-eco-hold flow-final flow-gds)
 
 top: final-top
 
@@ -259,7 +259,7 @@ ECO_SETTINGS = SIGNAL_LAYERS ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ANTENNA_DIODE 
 FINAL_SETTINGS = FILL_CELLS RCX_RULES
 GDS_SETTINGS = GDS_FILES
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-eco-final flow-abstract flow-checks flow-picture check-floorplan
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-eco-final flow-eco-hold flow-abstract flow-checks flow-picture check-floorplan
 
 flow-synth:
 	$(if $(RTL_FILES),,$(error no RTL for $(DESIGN)))
@@ -296,8 +296,11 @@ flow-eco:
 flow-eco-final:
 	$(call stage,5_4_eco,5_4_eco.odb,$(RESULTS)/5_3_eco.hash flow/eco_final.tcl flow/reroute.tcl flow/diodes.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco_final.tcl)
 
+flow-eco-hold:
+	$(call stage,5_5_hold,5_5_hold.odb,$(RESULTS)/5_4_eco.hash flow/eco_hold.tcl flow/diodes.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(ECO_SETTINGS),$(OPENROAD) flow/eco_hold.tcl)
+
 flow-final:
-	$(call stage,6_final,6_final.odb,$(RESULTS)/5_4_eco.hash flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
+	$(call stage,6_final,6_final.odb,$(RESULTS)/5_5_hold.hash flow/final.tcl $(STAGE_SCRIPTS) $(SDC_FUNC),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
 
 flow-gds:
 	$(call stage,6_gds,6_final.gds,$(RESULTS)/6_final.hash flow/gds.py $(GDS_FILES),$(GDS_SETTINGS),$(KLAYOUT_GDS))
