@@ -965,6 +965,12 @@ Repair on the routed wires
    database is always written before an extraction, because the extraction
    drops the router's minimum-area patches.
 
+   The hold repair of the first stage comes before its reroute, so a third
+   stage (``5_5_hold``) reads the written database with the second stage's
+   extraction and judges hold again. An endpoint that misses gets a delay
+   buffer, only the new cells are placed, and only their nets are routed,
+   so no other wire moves. The top's hold is judged by the same stage.
+
    Both stages repair to 40% under the slew and capacitance limits, as
    global routing does, because each reroute moved the bank registers'
    output nets by a third or more. In the sign-off run of 50283bc a net that
@@ -972,9 +978,10 @@ Repair on the routed wires
    321 fF, and one more reroute in a trial took another to 400 fF. A net
    left at 180 fF can rise by two thirds before it reaches the limit.
 
-   The top is not repaired on its routed wires, because each round routes
-   the whole level again, which takes the top over an hour. Its ECO stages
-   pass the routed database through.
+   The top is not repaired and routed again as a whole, because each such
+   round takes the top over an hour. Its setup is repaired on the routed
+   wires by sizing alone (``ECO_SIZING``), with only the nets of the resized
+   cells routed again, and its hold by the third stage above.
 
 Diodes at block pins
    The abstract of a partition and the LEF of an SRAM give no antenna

@@ -128,6 +128,9 @@ if {!$::env(ECO_REPAIR)} {
       odb::write_db $copy $database
     }
   }
+
+  # both corners, for the hold check of the next stage
+  extract_corners 5_4_eco
   exit
 }
 

@@ -2,10 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
 read_db [file join $::env(RESULTS) 5_4_eco.odb]
 set database [file join $::env(RESULTS) 5_5_hold.odb]
-if {!$::env(ECO_REPAIR)} {
-  write_db $database
-  exit
-}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
@@ -13,10 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
-# The partition's hold is repaired before its last reroute, which moves wires: one run missed by
-# 3 ps at an SRAM address pin on the rerouted wires. Hold is therefore judged on the extraction of
-# the routed database, and a miss gets delay buffers whose nets alone are routed, so that no other
-# wire moves.
+# Hold is repaired before the last full route of each level, which moves wires. Hold is therefore
+# judged again on the extraction of the routed database, and a miss gets delay buffers whose nets
+# alone are routed, so that no other wire moves.
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(RESULTS) 5_4_eco_$corner.spef]
 }
