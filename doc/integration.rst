@@ -6,17 +6,15 @@ placements of the hard partition ``brx_lane``. The chip instantiates
 ``brx_top`` once, unrotated (R0), with its north edge toward the packet
 buffer and its south edge toward the transceiver pads.
 
-Both levels are signed off by the sign-off command in the parser mend
-rebuild, a full rebuild of commit 0cc0bb2 with the mended cell parser and
-elastic-buffer reset (Specification, Elastic buffer), and every one of the
-block's own checks passes. The top's release bars were not run on that
-build (README, Release). Each figure stands in one table whose title names
-its run. The IR drop, clock insertion and verdict tables come from the
-parser mend rebuild. The outline, pin, supply and scan tables come from the
-closure run (release 1.0), a full rebuild of commit 1c120c1 whose flow
-inputs are those of e8e5314. The rebuild's die, core and partition sizes
-are those of the outline table, and its pins and scan chains were not
-compared with the tables. Limits and constraints are not run figures and
+The partition is signed off by the sign-off command in the antenna diodes
+run, a layout of commit 02f05a7 (partition) and d732017 (top) with an
+antenna diode at every SRAM and partition input, and the top is not (What
+is not signed off). The IR drop, clock insertion and verdict tables come
+from the antenna diodes run. The outline, pin, supply and scan tables come
+from the closure run (release 1.0), a full rebuild of commit 1c120c1 whose
+flow inputs are those of e8e5314. The antenna diodes run's die, core and
+partition sizes are those of the outline table, and its pins and scan
+chains were not compared with the tables. Limits and constraints are not run figures and
 carry no run.
 
 Views
@@ -215,7 +213,10 @@ these keep-outs are built into the layout:
   of the top, so the channels between the partitions and the band under the
   strip carry wires only, and the lane port rows are the only rows in the
   partitions' halos;
-- a halo of 40 um around each of the four SRAMs of a partition;
+- a halo of 40 um around each of the four SRAMs of a partition, in which
+  the global router has no Metal4 along the elastic buffer's pin edge, so
+  that the wires to its pins stay on Metal2 and Metal3 (Diodes at block
+  pins, in the specification);
 - a placement blockage in each partition over bank 1 and its halo, from the
   top of bank 1 to the partition's north core edge.
 
@@ -238,6 +239,11 @@ these keep-outs are built into the layout:
    * - TopMetal2
      - the top's supply straps and the south and north sides of its ring,
        which are its supply pins
+
+The LEF gives no antenna figures for the block's pins, so a chip check
+that reads it cannot weigh the metal and gates inside the block. The chip
+should place a diode beside each input of the block and beside each gate
+that the block drives, as the top does at its partitions' pins.
 
 Power grid
 ----------
@@ -313,7 +319,7 @@ transitions a cycle. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 
-.. list-table:: Static IR drop at 1.20 V, the parser mend rebuild
+.. list-table:: Static IR drop at 1.20 V, the antenna diodes run
    :header-rows: 1
 
    * - Rail and analysis
@@ -323,27 +329,27 @@ comparison only.
      - Block share
      - Left to the chip
    * - VDD, IR-drop check
-     - 409.9 mW (223.5 mW in the top's cells, 46.6 mW in each partition)
-     - 0.294% (3.52 mV)
-     - 0.628% (7.53 mV)
-     - 0.922%
-     - 2.078%
+     - 410.0 mW (223.5 mW in the top's cells, 46.6 mW in each partition)
+     - 0.295% (3.54 mV)
+     - 0.611% (7.33 mV)
+     - 0.906%
+     - 2.094%
    * - VSS, IR-drop check
      - as for VDD
-     - 0.401% (4.82 mV)
-     - 0.599% (7.19 mV)
-     - 1.000%
-     - 2.000%
+     - 0.399% (4.78 mV)
+     - 0.600% (7.20 mV)
+     - 0.999%
+     - 2.001%
    * - VDD, sign-off
-     - the workload, 59.83 mW in all (7.77 mW in each partition)
-     - 0.062% (0.74 mV)
-     - 0.122% (1.46 mV)
+     - the workload, 59.92 mW in all (7.79 mW in each partition)
+     - 0.061% (0.74 mV)
+     - 0.122% (1.47 mV)
      -
      -
    * - VSS, sign-off
      - as for VDD
-     - 0.094% (1.13 mV)
-     - 0.119% (1.43 mV)
+     - 0.093% (1.11 mV)
+     - 0.121% (1.45 mV)
      -
      -
 
@@ -413,7 +419,7 @@ cell (``sg13g2_buf_4``) and the 5% derates, from the block's own flat clock
 check. The last column is the sign-off's mean arrival over the top's port
 registers of that clock, which is where the port budgets count from.
 
-.. list-table:: Clock insertion, the parser mend rebuild
+.. list-table:: Clock insertion, the antenna diodes run
    :header-rows: 1
 
    * - Clock
@@ -425,57 +431,57 @@ registers of that clock, which is where the port budgets count from.
    * - ``core_clk``
      - slow
      - 23,801
-     - 3.001
-     - 3.754
-     - 3.331
+     - 3.032
+     - 3.802
+     - 3.352
    * - ``core_clk``
      - fast
      - 23,801
-     - 1.282
-     - 1.592
-     - 1.413
+     - 1.296
+     - 1.642
+     - 1.426
    * - ``fabric_clk``
      - slow
      - 141
-     - 1.951
-     - 2.308
-     - 2.121
+     - 2.025
+     - 2.384
+     - 2.200
    * - ``fabric_clk``
      - fast
      - 141
-     - 0.803
-     - 0.947
-     - 0.873
+     - 0.835
+     - 0.985
+     - 0.909
    * - ``lane0_clk``
      - slow / fast
      - 85
-     - 1.871 / 0.771
-     - 2.191 / 0.902
+     - 1.878 / 0.773
+     - 2.190 / 0.904
      -
    * - ``lane1_clk``
      - slow / fast
      - 85
-     - 1.871 / 0.771
-     - 2.191 / 0.902
+     - 1.878 / 0.773
+     - 2.191 / 0.904
      -
    * - ``lane2_clk``
      - slow / fast
      - 85
-     - 1.874 / 0.772
-     - 2.195 / 0.904
+     - 1.882 / 0.774
+     - 2.195 / 0.905
      -
    * - ``lane3_clk``
      - slow / fast
      - 85
-     - 1.871 / 0.771
-     - 2.192 / 0.902
+     - 1.879 / 0.773
+     - 2.191 / 0.904
      -
    * - test clock, on all six ports (``shift``)
      - slow / fast
      -
      -
      -
-     - 3.318 / 1.408
+     - 3.340 / 1.421
 
 The chip balances its trees against the last column. The packet buffer's
 stream registers must be clocked at the block's ``core_clk`` pin plus the
@@ -721,38 +727,45 @@ corner, and are estimates.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in the parser mend rebuild, and every own
-check passes, so the pending list is empty. The partition's release bars
-(``signoff run --release``) pass, and the top's were not run on that build.
+The partition gives SIGNOFF PASS in the antenna diodes run. The top's
+sign-off fails only on ``macros``, because the top was laid out against the
+abstract of an earlier build of the partition, and the strict antenna
+check finds two of the top's nets into a partition over the limit. Both
+stand in ``signoff/pending``. Sign-off's antenna check passes at both
+levels but sees the SRAMs and partitions only through their LEFs, so it
+stays open in ``signoff/pending`` as a ``tool:`` row at each level, and the
+strict antenna check on the GDS stands in. The release bars
+(``signoff run --release``) were not run on this layout.
 
-.. list-table:: Verdicts, the parser mend rebuild
+.. list-table:: Verdicts, the antenna diodes run
    :header-rows: 1
 
    * - Level
      - Verdict
      - Checks open
    * - ``brx_lane``
-     - ``SIGNOFF PASS``, 28 passed (29 with ``--release``)
-     - none
+     - ``SIGNOFF PASS``, 29 passed
+     - ``antenna`` (``tool:`` row, passes)
    * - ``brx_top``
-     - ``SIGNOFF PASS``, 29 passed (``--release`` not run)
-     - none
+     - ``SIGNOFF FAIL``, 29 passed, ``macros`` failed
+     - ``macros`` (partition abstract), ``antenna`` (``tool:`` row, passes)
    * - own checks
-     - 10 of 10 passed
-     - none
+     - 10 of 11 passed
+     - ``check-antenna`` (top, two nets at 271 and 265 on Metal4)
 
-The flat core clock skew, open in release 1.2 at 1.062 ns, is 0.753 ns
-against its 0.8 ns limit. It runs from the earliest early arrival to the
-latest late one, so the 5% derates add about 0.3 ns to the spread of the
-late arrivals (0.437 ns). The earliest sink is a pair register of
-``u_lane1`` (3.001 ns, early edge) and the latest an SRAM clock pin of
-``u_lane0`` (3.754 ns).
+The flat core clock skew is 0.770 ns against its 0.8 ns limit. It runs
+from the earliest early arrival to the latest late one, so the 5% derates
+add about 0.3 ns to the spread of the late arrivals (0.451 ns). The
+earliest sink is a delivery register of the top (3.032 ns, early edge) and
+the latest a limit register of ``u_lane0`` (3.802 ns).
 
 These were not run or not checked:
 
-- The top's antenna check cannot weigh a net whose only gates are a
-  partition's input pins, because the partition's LEF gives no gate area.
-  The nets from the lane port buffers to the partitions are such nets.
+- Sign-off's antenna check sees the partitions and SRAMs only through
+  their LEFs, which give no antenna figures for the metal and gates inside
+  a partition and only part of an SRAM's. The strict antenna check
+  (``make check-antenna``) judges each level's GDS with them inside in its
+  place, and ``signoff/pending`` keeps the item open at both levels.
 - No IR-drop analysis feeds the straps only at their ends, where the chip
   connects (see IR drop).
 - Capture cycles (``scan_mode`` high, ``scan_en`` low) are not a mode of the

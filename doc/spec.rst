@@ -1000,14 +1000,21 @@ Diodes at block pins
    5 um and get no diode.
 
    An SRAM's own wires are on Metal2 and Metal3, and a diode protects them
-   only if it joins the pin on those layers. In the halo along
-   each SRAM's pin edge the global router therefore has no capacity on the
-   upper layer that runs across the edge (Metal4 at a north or south edge,
-   Metal5 at an east or west one), so the wires from the diodes and drivers
-   to the pins stay on Metal2 and Metal3 there. The partition's four SRAMs
-   have such strips. The top's two window SRAMs have none, because their
-   pins face each other across the 240 um window gap, and Metal5 there is
-   one of the two layers that carry the strip's traffic from west to east.
+   only if it joins the pin on those layers. In the halo along the elastic
+   buffer's pin edge the global router therefore has no Metal4, the upper
+   layer that runs across that edge (``SRAM_PIN_STRIPS``), so the wires from
+   the diodes and drivers to its pins stay on Metal2 and Metal3 there. The
+   other SRAMs have no such strip. Along bank 0's north edge and the
+   descriptor RAM's south edge it would send the store band's vertical wires
+   onto Metal2, which took bank 0's data outputs over their 64 fF limit,
+   and the top's two window SRAMs face each other across the 240 um window
+   gap, where Metal5 is one of the two layers that carry the strip's
+   traffic from west to east. The strict antenna check judges those SRAMs'
+   inputs with their diodes alone.
+
+   A partition input whose wire in the top rises to Metal5 in the halo
+   above the partition, before it meets its diode, is not protected on the
+   layers below. The top has no strip at the partitions' pins.
 
 Data slew in the top
    The kit's cells allow 2.5 ns of slew, and repair to 40% under that left

@@ -340,3 +340,63 @@ did not produce the figure.
      - 0
      - 1,779,335
      - :doc:`2026-12-25-lane-parser-rebuild`
+   * - antenna diodes, flow of c5e6a31
+     - ``brx_lane``
+     - GDS, strict antenna check 2 gates over (277)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`2026-12-26-antenna-diodes`
+   * - antenna diodes, diodes alone
+     - ``brx_lane``
+     - sign-off PASS, strict antenna check 2 gates over (271)
+     - 0.726
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 341,240
+     - :doc:`2026-12-26-antenna-diodes`
+   * - antenna diodes, strips at four SRAMs
+     - ``brx_lane``
+     - sign-off (035f5be), electrical failed
+     - 0.918
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 341,530
+     - :doc:`2026-12-26-antenna-diodes`
+   * - antenna diodes, strip at the elastic buffer
+     - ``brx_lane``
+     - sign-off (62862aa), hold missed
+     - 1.157
+     - 0
+     - -0.003
+     - 0
+     - 0
+     - 341,230
+     - :doc:`2026-12-26-antenna-diodes`
+   * - antenna diodes, hold stage
+     - ``brx_lane``
+     - sign-off PASS (02f05a7)
+     - 1.153
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 341,270
+     - :doc:`2026-12-26-antenna-diodes`
+   * - antenna diodes, top
+     - ``brx_top``
+     - sign-off (d732017), macros failed, strict antenna check 4 gates over
+     - 0.181
+     - 0
+     - 0.006
+     - 0
+     - 0
+     - 1,779,928
+     - :doc:`2026-12-26-antenna-diodes`

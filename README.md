@@ -14,49 +14,50 @@ The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`).
 
-![brx_top routed (parser mend rebuild): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_parser_rebuild.png)
+![brx_top routed (antenna diodes run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_antenna_diodes.png)
 
 ## Targets and results
 
-Figures come from the full rebuild of 0cc0bb2 after the parser mend,
-signed off at a8b9736 (partition) and 47bc8f4 (top), which change only
-`signoff/pending`, and recorded in
-`runs/2026-12-25-lane-parser-rebuild.rst` (parser mend rebuild). Timing is
+Figures come from the layout of 02f05a7 (partition) and d732017 (top),
+with an antenna diode at every SRAM and partition input, and are recorded
+in `runs/2026-12-26-antenna-diodes.rst` (antenna diodes run), which also
+says how the top's layout stages met the partition's builds. Timing is
 extracted, with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +0.954 / +0.200 ns | parser mend rebuild |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.062 / +0.010 ns | parser mend rebuild |
-| Core clock insertion, flat, slow | 5.1 ns | 3.754 ns | parser mend rebuild, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 0.753 ns | parser mend rebuild, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.195 / 0.321 ns | parser mend rebuild, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.308 / 0.356 ns | parser mend rebuild, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 86.9 / 62.6 ps | parser mend rebuild |
-| Port skew in shift, slow (partition / top) | 1.5 ns | 0.268 / 1.264 ns | parser mend rebuild |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.459 / 0.615 ns | parser mend rebuild, check-gray |
-| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | parser mend rebuild, check-latency |
-| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | parser mend rebuild (bench) |
-| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | parser mend rebuild (bench) |
-| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | parser mend rebuild, check-diffdelay |
-| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | parser mend rebuild |
-| Cells, placed and routed (partition / top) | - | 19,182 / 90,243 | parser mend rebuild |
-| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | parser mend rebuild (sign-off `macros`) |
-| Partition utilization, routed | 56% | 55.5% | parser mend rebuild, check-outline |
-| Channels between partitions | 40 um | 39.84 um | parser mend rebuild, check-outline |
-| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | parser mend rebuild |
-| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | parser mend rebuild |
-| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.401% / 0.628% / 1.000% | parser mend rebuild, check-ir |
-| Power on the workload run (top, partitions included) | - | 59.83 mW (partition 7.77 mW) | parser mend rebuild |
-| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | parser mend rebuild |
-| Line / branch coverage, top | 90% / 90% | 99.42% / 98.40% | parser mend rebuild |
-| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 19 of 20 / 20 of 20) | parser mend rebuild |
-| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | parser mend rebuild, check-scan |
-| Control outputs unknown after reset | none | none | parser mend rebuild, check-xprop |
-| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | parser mend rebuild |
-| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | parser mend rebuild |
-| Antenna (partition / top) | clean | clean / clean | parser mend rebuild |
-| DRC / LVS (partition / top) | clean | clean / clean at both levels | parser mend rebuild |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +1.153 / +0.181 ns | antenna diodes run |
+| Hold slack, fast, func (partition / top) | 0 ns | +0.050 / +0.006 ns | antenna diodes run |
+| Core clock insertion, flat, slow | 5.1 ns | 3.802 ns | antenna diodes run, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | 0.770 ns | antenna diodes run, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.195 / 0.313 ns | antenna diodes run, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.384 / 0.359 ns | antenna diodes run, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 84.5 / 62.8 ps | antenna diodes run |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.213 / 1.208 ns | antenna diodes run |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.486 / 0.515 ns | antenna diodes run, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | antenna diodes run, check-latency |
+| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | antenna diodes run (bench) |
+| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | antenna diodes run (bench) |
+| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | antenna diodes run, check-diffdelay |
+| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | antenna diodes run |
+| Cells, placed and routed (partition / top) | - | 19,430 / 90,320 | antenna diodes run |
+| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | antenna diodes run (sign-off `macros`) |
+| Partition utilization, routed | 56% | 55.6% | antenna diodes run, check-outline |
+| Channels between partitions | 40 um | 39.84 um | antenna diodes run, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | antenna diodes run |
+| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | antenna diodes run |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.399% / 0.611% / 0.999% | antenna diodes run, check-ir |
+| Power on the workload run (top, partitions included) | - | 59.92 mW (partition 7.79 mW) | antenna diodes run |
+| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | antenna diodes run |
+| Line / branch coverage, top | 90% / 90% | 99.71% / 98.72% | antenna diodes run |
+| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 19 of 20 / 20 of 20) | antenna diodes run |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | antenna diodes run, check-scan |
+| Control outputs unknown after reset | none | none | antenna diodes run, check-xprop |
+| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | antenna diodes run |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | antenna diodes run |
+| Antenna, sign-off's `check_antennas` (partition / top) | clean | clean / clean, but blind inside the SRAMs and partitions (`tool:` rows) | antenna diodes run |
+| Antenna on the GDS, strict deck, gates over 200 (partition / top) | none over 220 | 0 / 4 gates over (271 and 265 on Metal4, two input nets of `u_lane1`), 2 at 203 stand | antenna diodes run, check-antenna |
+| DRC / LVS (partition / top) | clean | clean / clean at both levels | antenna diodes run |
 
 The block has about 102,000 synthesized cells against the requirements'
 estimate of about 70,000, because the top has 48,633 against the 18,000
@@ -73,28 +74,41 @@ Release 1.2 (the commit tagged `v1.2`) is the last release
 been mended (cut cells, headers corrected to the idle pattern, and the lane
 reset's path into the read side of the elastic buffer), the core tree has
 been built to the corrected budget, the partition's outline has been pinned
-at its RTL-freeze size, and the routed top gets a setup repair by sizing.
-One clean rebuild of 0cc0bb2 carries all of it and is signed off at both
-levels:
+at its RTL-freeze size, the routed top gets a setup repair by sizing, every
+SRAM and partition input has an antenna diode beside it, and both levels
+get a hold check on their routed, extracted wires. The layout of the
+antenna diodes run carries all of it:
 
 | Level or check | Verdict |
 |---|---|
-| `brx_lane` sign-off | SIGNOFF PASS, 28 checks passed (29 with the release bars) |
-| `brx_top` sign-off | SIGNOFF PASS, 29 checks passed |
-| Own checks | 10 of 10 pass (latency, differential delay, four-state reset, scan at both levels, Gray buses, clock trees, flat timing, IR drop, outline) |
+| `brx_lane` sign-off | SIGNOFF PASS, 29 checks passed |
+| `brx_top` sign-off | SIGNOFF FAIL, 29 checks passed; `macros` fails because the top was laid out against an earlier build's partition abstract (listed in `signoff/pending`) |
+| Own checks | 10 of 11 pass; `check-antenna` fails at the top (listed in `signoff/pending`) |
 
-The top's release bars (`signoff run --release`) were not run on this
-build, so it carries no release tag. `signoff/pending` is empty.
+The partition is signed off. The top is not: its sign-off fails only on
+`macros`, because its floorplan was made with the abstract of an earlier
+build of the partition, whose obstructions differ from the final one's
+(the run record says how the top's stages met the partition's builds),
+and the strict antenna check finds two of its nets into a partition over
+the limit. Both stand in `signoff/pending` with their figures, and a
+layout run of the top from its floorplan against the final partition is
+the next work. Sign-off's antenna check stays open at both levels as a
+`tool:` row (see Building and checking), and `make check-antenna` stands
+in for it. A clean rebuild of this commit has not been run. The release bars
+(`signoff run --release`) were not run on this layout, so it carries no
+release tag.
 
-Every ECO stage of the flow ran in this rebuild, the top's setup sizing
-included. No ECO script or RTL patch is kept outside the flow.
+Every ECO stage of the flow ran in this layout, the top's setup sizing
+and both levels' hold check included. No ECO script or RTL patch is kept
+outside the flow.
 
 ## Hand-off
 
 `make handoff`, run on the sign-off build, writes each level's views and
 reports to `build/handoff/LEVEL/`. The files below came from the build of
 the parser mend rebuild (`runs/2026-12-25-lane-parser-rebuild.rst` has
-excerpts of the reports).
+excerpts of the reports). It was not run on the layout of the antenna
+diodes run.
 
 | View or report | `brx_lane` | `brx_top` |
 |---|---|---|
@@ -152,8 +166,14 @@ Other targets:
 | `make check-flat` | flat timing of the top with the four partitions' netlists and parasitics, both modes, slow and fast |
 | `make check-ir` | static IR drop of each level against 1.5% and their sum against 3% |
 | `make check-outline` | the routed partition's utilization, the channels, the outline, the row of partitions and the band of lane port buffers |
+| `make check-antenna` | the kit's KLayout antenna deck, changed at run time to count a diode or driver only from the layer that joins it, on each level's GDS with the SRAMs and partitions in it (a ratio up to 220 may stand); the deck must first find the fault in `tests/cases/antenna_fault.py` |
 
 These own checks cover what the sign-off command does not measure; each was
-seen to fail on a bad input (`runs/`). Build results go to `build/`, which
+seen to fail on a bad input (`runs/`). Sign-off's antenna check
+(`check_antennas`) sees a macro only through its LEF, which gives no
+antenna figures for the metal and gates inside a partition and only part
+of an SRAM's, so it cannot serve nets into them. That item stays open in
+`signoff/pending` as a `tool:` row at both levels, and `make
+check-antenna` stands in for it. Build results go to `build/`, which
 is not committed. Run records are in `runs/`, and the changes of each
 release in `CHANGELOG.rst`.
