@@ -141,3 +141,89 @@ proc keep_sram_pins_low {} {
   }
   return $strips
 }
+
+# A diode protects a partition's input only if the top's wire joins it below the layer on which
+# the partition's own metal would break the rule. A wire that rises above the pin's layer in the
+# halo and comes down beside the diode leaves the metal on the pin's side without the diode
+# while the pin's layer is drawn: two lane inputs on Metal4 reached 271 and 265 times their gate
+# area so, with their wire on Metal5 in the halo. Along each edge of a partition that has signal
+# pins, the global router therefore gets no capacity above the pins' layer over a strip
+# PARTITION_PIN_STRIP um deep: the halo and the rows where the pins' diodes land (40 to 70 um
+# from the north edges, 5 to 10 um below the south edges, in the antenna diodes run).
+proc keep_partition_pins_low {} {
+  if {![info exists ::env(PARTITION_PIN_STRIP)] || ![info exists ::env(PARTITION_MASTER)]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set depth $::env(PARTITION_PIN_STRIP)
+  set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  set core [$block getCoreArea]
+  set cx0 [expr {[$core xMin] / double($dbu)}]
+  set cy0 [expr {[$core yMin] / double($dbu)}]
+  set cx1 [expr {[$core xMax] / double($dbu)}]
+  set cy1 [expr {[$core yMax] / double($dbu)}]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    # the lowest pin layer on each edge that has signal pins
+    set edges [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      set distance [dict create south [expr {$y - $y0}] north [expr {$y1 - $y}] \
+        west [expr {$x - $x0}] east [expr {$x1 - $x}]]
+      set edge [lindex [lsort -stride 2 -index 1 -real $distance] 0]
+      set level 99
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < $level} {
+            set level [$layer getRoutingLevel]
+          }
+        }
+      }
+      if {![dict exists $edges $edge] || [dict get $edges $edge] > $level} {
+        dict set edges $edge $level
+      }
+    }
+    dict for {edge level} $edges {
+      switch $edge {
+        south { set strip [list $x0 [expr {max($cy0, $y0 - $depth)}] $x1 $y0] }
+        north { set strip [list $x0 $y1 $x1 [expr {min($cy1, $y1 + $depth)}]] }
+        west { set strip [list [expr {max($cx0, $x0 - $depth)}] $y0 $x0 $y1] }
+        east { set strip [list $x1 $y0 [expr {min($cx1, $x1 + $depth)}] $y1] }
+      }
+      if {[lindex $strip 0] >= [lindex $strip 2] || [lindex $strip 1] >= [lindex $strip 3]} {
+        continue
+      }
+      set layers {}
+      for {set above [expr {$level + 1}]} {$above <= $top_level} {incr above} {
+        set layer [$tech findRoutingLayer $above]
+        set_global_routing_region_adjustment $strip -layer [$layer getName] -adjustment 1.0
+        lappend layers [$layer getName]
+      }
+      puts [format "pin strip of %s: %s edge, no %s from %.2f %.2f to %.2f %.2f" [$inst getName] \
+        $edge [join $layers ", "] {*}$strip]
+      incr strips
+    }
+  }
+  if {!$strips} {
+    error "keep_partition_pins_low: PARTITION_PIN_STRIP is set, but no strip was made"
+  }
+  return $strips
+}

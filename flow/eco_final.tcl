@@ -20,6 +20,7 @@ if {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)} {
     foreach inst [$block getInsts] {
       dict set places [$inst getName] [$inst getLocation]
     }
+    keep_partition_pins_low
     global_route -start_incremental
     set resized {}
     foreach line $sizes {

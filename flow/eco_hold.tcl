@@ -27,6 +27,7 @@ set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
+keep_partition_pins_low
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
 place_pin_diodes eco_hold

@@ -18,6 +18,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 # diodes beside block pins, before the first route
 source [file join [file dirname [info script]] diodes.tcl]
 keep_sram_pins_low
+keep_partition_pins_low
 place_pin_diodes grt
 global_connect
 detailed_placement

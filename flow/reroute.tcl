@@ -27,6 +27,7 @@ proc reroute {stage} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   keep_sram_pins_low
+  keep_partition_pins_low
   global_route -congestion_iterations 50 -verbose
   set drc_report [file join $::env(REPORTS) ${stage}_drc.rpt]
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

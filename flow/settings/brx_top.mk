@@ -118,6 +118,10 @@ GRT_SETUP_MARGIN = 0.45
 ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
+# No layer above the pins' Metal4 within 70 um of each partition edge that has pins: the halo and
+# the rows where the pins' diodes land (40 to 70 um above the north edges in the antenna diodes
+# run). With Metal5 allowed there, two lane inputs reached 271 and 265 times their gate area.
+PARTITION_PIN_STRIP = 70
 ROUTE_ITERATIONS = 64
 
 # repair on the routed wires, extracted at sign-off's RC
