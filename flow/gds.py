@@ -28,5 +28,9 @@ orphans = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.
 for name in orphans:
     layout.delete_cell_rec(layout.cell(name).cell_index())
 
-layout.write(target)
+# without the library's dates, so that the same database gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(target, save)
 print("%s: %d cells" % (target, len(list(top.called_cells())) + 1))
