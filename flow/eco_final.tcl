@@ -24,8 +24,13 @@ if {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)} {
     global_route -start_incremental
     set resized {}
     foreach line $sizes {
-      lassign $line name master
+      # split, not list parsing, keeps the backslashes of an escaped name such as
+      # u_seq_window.capture_group\[3\]_reg, as the database holds it
+      lassign [split $line " "] name master
       set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "5_3_eco_sizes.txt names $name, which the database does not hold"
+      }
       $inst swapMaster [[ord::get_db] findMaster $master]
       lappend resized $name
     }
