@@ -1012,9 +1012,19 @@ Diodes at block pins
    traffic from west to east. The strict antenna check judges those SRAMs'
    inputs with their diodes alone.
 
-   A partition input whose wire in the top rises to Metal5 in the halo
-   above the partition, before it meets its diode, is not protected on the
-   layers below. The top has no strip at the partitions' pins.
+   A partition input is protected by its diode in the top only if the
+   top's wire joins the diode below the layer of the partition's pin: a
+   wire that rises to Metal5 in the halo and comes down beside the diode
+   leaves the Metal4 on the pin's side unprotected while Metal4 is drawn.
+   In every global route of the top, the router therefore has no Metal5,
+   the layer above the partitions' Metal4 pins, within 70 um of each
+   partition edge that has signal pins (``PARTITION_PIN_STRIP``). That
+   strip covers the 40 um halo and the rows where the pins' diodes land,
+   40 to 70 um above the north edges. The strip is clipped to the core, so
+   the south edges get none: the partitions stand on the core's south
+   edge, and their south pins' port buffers and diodes lie in the rows
+   just below it, 5 to 10 um from the pins. The ECO stages set the strip
+   before their incremental routes as well.
 
 Data slew in the top
    The kit's cells allow 2.5 ns of slew, and repair to 40% under that left
