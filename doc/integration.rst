@@ -6,16 +6,17 @@ placements of the hard partition ``brx_lane``. The chip instantiates
 ``brx_top`` once, unrotated (R0), with its north edge toward the packet
 buffer and its south edge toward the transceiver pads.
 
-The partition is signed off by the sign-off command in the antenna diodes
-run, a layout of commit 02f05a7 (partition) and d732017 (top) with an
-antenna diode at every SRAM and partition input, and the top is not (What
-is not signed off). The IR drop, clock insertion and verdict tables come
-from the antenna diodes run. The outline, pin, supply and scan tables come
-from the closure run (release 1.0), a full rebuild of commit 1c120c1 whose
-flow inputs are those of e8e5314. The antenna diodes run's die, core and
-partition sizes are those of the outline table, and its pins and scan
-chains were not compared with the tables. Limits and constraints are not run figures and
-carry no run.
+The partition is signed off by the sign-off command in the partition pin
+strips run, a layout of commit d3ecba2 (partition, equal to that of
+02f05a7) and of d3ecba2 and 9f9bec5 (top, its stages from ``5_4_eco`` on
+at 9f9bec5) with an antenna diode at every SRAM and partition input, and
+the top is not (What is not signed off). The IR drop, clock insertion and
+verdict tables come from the partition pin strips run. The outline, pin,
+supply and scan tables come from the closure run (release 1.0), a full
+rebuild of commit 1c120c1 whose flow inputs are those of e8e5314. The
+partition pin strips run's die, core and partition sizes are those of the
+outline table, and its pins and scan chains were not compared with the
+tables. Limits and constraints are not run figures and carry no run.
 
 Views
 -----
@@ -319,7 +320,7 @@ transitions a cycle. The sign-off takes
 the power of the workload run instead, and its figures are given for
 comparison only.
 
-.. list-table:: Static IR drop at 1.20 V, the antenna diodes run
+.. list-table:: Static IR drop at 1.20 V, the partition pin strips run
    :header-rows: 1
 
    * - Rail and analysis
@@ -329,27 +330,27 @@ comparison only.
      - Block share
      - Left to the chip
    * - VDD, IR-drop check
-     - 410.0 mW (223.5 mW in the top's cells, 46.6 mW in each partition)
+     - 410.9 mW (224.4 mW in the top's cells, 46.6 mW in each partition)
      - 0.295% (3.54 mV)
-     - 0.611% (7.33 mV)
-     - 0.906%
-     - 2.094%
+     - 0.620% (7.44 mV)
+     - 0.915%
+     - 2.085%
    * - VSS, IR-drop check
      - as for VDD
      - 0.399% (4.78 mV)
-     - 0.600% (7.20 mV)
-     - 0.999%
-     - 2.001%
+     - 0.603% (7.24 mV)
+     - 1.002%
+     - 1.998%
    * - VDD, sign-off
-     - the workload, 59.92 mW in all (7.79 mW in each partition)
+     - the workload, 60.14 mW in all (7.79 mW in each partition)
      - 0.061% (0.74 mV)
-     - 0.122% (1.47 mV)
+     - 0.126% (1.51 mV)
      -
      -
    * - VSS, sign-off
      - as for VDD
      - 0.093% (1.11 mV)
-     - 0.121% (1.45 mV)
+     - 0.120% (1.44 mV)
      -
      -
 
@@ -419,7 +420,7 @@ cell (``sg13g2_buf_4``) and the 5% derates, from the block's own flat clock
 check. The last column is the sign-off's mean arrival over the top's port
 registers of that clock, which is where the port budgets count from.
 
-.. list-table:: Clock insertion, the antenna diodes run
+.. list-table:: Clock insertion, the partition pin strips run
    :header-rows: 1
 
    * - Clock
@@ -431,25 +432,25 @@ registers of that clock, which is where the port budgets count from.
    * - ``core_clk``
      - slow
      - 23,801
-     - 3.032
-     - 3.802
-     - 3.352
+     - 3.097
+     - 3.933
+     - 3.397
    * - ``core_clk``
      - fast
      - 23,801
-     - 1.296
-     - 1.642
-     - 1.426
+     - 1.311
+     - 1.724
+     - 1.447
    * - ``fabric_clk``
      - slow
      - 141
-     - 2.025
-     - 2.384
-     - 2.200
+     - 2.027
+     - 2.391
+     - 2.201
    * - ``fabric_clk``
      - fast
      - 141
-     - 0.835
+     - 0.834
      - 0.985
      - 0.909
    * - ``lane0_clk``
@@ -481,7 +482,7 @@ registers of that clock, which is where the port budgets count from.
      -
      -
      -
-     - 3.340 / 1.421
+     - 3.385 / 1.442
 
 The chip balances its trees against the last column. The packet buffer's
 stream registers must be clocked at the block's ``core_clk`` pin plus the
@@ -727,17 +728,22 @@ corner, and are estimates.
 What is not signed off
 ----------------------
 
-The partition gives SIGNOFF PASS in the antenna diodes run. The top's
-sign-off fails only on ``macros``, because the top was laid out against the
-abstract of an earlier build of the partition, and the strict antenna
-check finds two of the top's nets into a partition over the limit. Both
-stand in ``signoff/pending``. Sign-off's antenna check passes at both
-levels but sees the SRAMs and partitions only through their LEFs, so it
-stays open in ``signoff/pending`` as a ``tool:`` row at each level, and the
-strict antenna check on the GDS stands in. The release bars
-(``signoff run --release``) were not run on this layout.
+The partition gives SIGNOFF PASS in the partition pin strips run. The top
+does not: it misses setup by 0.169 ns at two endpoints of the register
+bank (``u_reg_file.access_index[3]_reg`` to ``bank[1].value[17]`` and
+``value[28]``, slow, ``func``) and hold by 0.0005 ns at one (the scan input
+of ``u_reg_file.other_value[14]_reg``, fast, both modes), and the flat
+core clock skew is 0.836 ns against 0.8. Its ``macros`` check failed in
+that run only on a stale ``signoff/pending`` row for the earlier abstract
+mismatch, under which nothing failed, and the row is removed. All three
+misses stand in ``signoff/pending``. Sign-off's antenna check passes at
+both levels but sees the SRAMs and partitions only through their LEFs, so
+it stays open in ``signoff/pending`` as a ``tool:`` row at each level, and
+the strict antenna check on the GDS, which passes at both levels, stands
+in. The release bars (``signoff run --release``) were not run on this
+layout.
 
-.. list-table:: Verdicts, the antenna diodes run
+.. list-table:: Verdicts, the partition pin strips run
    :header-rows: 1
 
    * - Level
@@ -747,17 +753,19 @@ strict antenna check on the GDS stands in. The release bars
      - ``SIGNOFF PASS``, 29 passed
      - ``antenna`` (``tool:`` row, passes)
    * - ``brx_top``
-     - ``SIGNOFF FAIL``, 29 passed, ``macros`` failed
-     - ``macros`` (partition abstract), ``antenna`` (``tool:`` row, passes)
+     - ``SIGNOFF FAIL``, 28 passed, ``slack`` and ``macros`` failed
+     - ``slack`` (setup -0.169 ns, hold -0.0005 ns), ``macros`` (the
+       stale row alone), ``antenna`` (``tool:`` row, passes)
    * - own checks
-     - 10 of 11 passed
-     - ``check-antenna`` (top, two nets at 271 and 265 on Metal4)
+     - 9 of 11 passed
+     - ``check-clocks`` (flat core skew 0.836 ns), ``check-flat`` (the
+       top's setup and hold misses, read flat)
 
-The flat core clock skew is 0.770 ns against its 0.8 ns limit. It runs
-from the earliest early arrival to the latest late one, so the 5% derates
-add about 0.3 ns to the spread of the late arrivals (0.451 ns). The
-earliest sink is a delivery register of the top (3.032 ns, early edge) and
-the latest a limit register of ``u_lane0`` (3.802 ns).
+The flat core clock skew runs from the earliest early arrival to the
+latest late one, so the 5% derates add about 0.3 ns to the spread of the
+late arrivals (0.510 ns). The earliest sink is a delivery register of the
+top (3.097 ns, early edge) and the latest a register of the crossbar
+(3.933 ns).
 
 These were not run or not checked:
 

@@ -1533,7 +1533,8 @@ same three survivors (575 s for the mutant runs). The top's draw was not
 repeated. The sign-offs of the parser mend run drew the same survivors at
 the top (26 of 30, 20 of 20 in control logic) and, with the tests of the
 second table below, at the partition (28 of 30, 19 of 20), and so did the
-sign-offs of the parser mend rebuild and of the antenna diodes run.
+sign-offs of the parser mend rebuild, of the antenna diodes run and of the
+partition pin strips run.
 
 No port can show these survivors, so none of them has a test. Each was
 reproduced in a copy of the RTL with that mutation. The counter's mutation

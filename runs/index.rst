@@ -400,3 +400,23 @@ did not produce the figure.
      - 0
      - 1,779,928
      - :doc:`2026-12-26-antenna-diodes`
+   * - partition pin strips, partition
+     - ``brx_lane``
+     - sign-off PASS (d3ecba2, equal to 02f05a7)
+     - 1.153
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 341,270
+     - :doc:`2026-12-26-partition-pin-strips`
+   * - partition pin strips, top
+     - ``brx_top``
+     - sign-off (d3ecba2, 9f9bec5), slack failed; strict antenna check clean
+     - -0.169
+     - -0.193
+     - -0.0005
+     - 0
+     - 0
+     - 1,780,752
+     - :doc:`2026-12-26-partition-pin-strips`

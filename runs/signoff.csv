@@ -22,16 +22,16 @@ brx_top,bench_cycles,29414
 brx_top,bench_lane_clocks_per_cell,53
 brx_top,bench_lane_to_first_word_cycles,23.7
 brx_top,bench_lane_to_tlast_cycles,32.6
-brx_top,cell_area_um2,1.77993e+06
+brx_top,cell_area_um2,1.78075e+06
 brx_top,core_area_um2,1.10043e+07
 brx_top,die_area_um2,1.13138e+07
 brx_top,excepted_endpoints,356
 brx_top,exceptions,20
-brx_top,hold_slack_ns,0.006322
+brx_top,hold_slack_ns,-0.000509
 brx_top,max_delays_ns,5
 brx_top,period_ns,10
-brx_top,power_mw,59.9176
-brx_top,setup_slack_ns,0.181275
+brx_top,power_mw,60.1389
+brx_top,setup_slack_ns,-0.169421
 brx_top,synth_cells,48633
 brx_top,timed_endpoints,72544
-brx_top,wire_length_um,6.03548e+06
+brx_top,wire_length_um,6.23509e+06

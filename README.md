@@ -14,50 +14,53 @@ The specification is in `doc/` (start with `doc/spec.rst`; ports and
 registers are in `doc/interface.rst`, and the chip team's notes in
 `doc/integration.rst`).
 
-![brx_top routed (antenna diodes run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre](runs/brx_top_antenna_diodes.png)
+![brx_top routed (partition pin strips run): four lane partitions along the south edge, the top's strip above them with its two window SRAMs near its centre, and the band of lower-layer wiring along the partitions' north edges](runs/brx_top_pin_strips.png)
 
 ## Targets and results
 
-Figures come from the layout of 02f05a7 (partition) and d732017 (top),
-with an antenna diode at every SRAM and partition input, and are recorded
-in `runs/2026-12-26-antenna-diodes.rst` (antenna diodes run), which also
-says how the top's layout stages met the partition's builds. Timing is
-extracted, with 5% OCV and the locked uncertainties.
+Figures come from the layout of the partition pin strips run
+(`runs/2026-12-26-partition-pin-strips.rst`, "pin strips run" below): the partition of d3ecba2,
+bit for bit the one of the antenna diodes run
+(`runs/2026-12-26-antenna-diodes.rst`), and the top of d3ecba2 and
+9f9bec5, laid out from its floorplan against that partition, with an
+antenna diode at every SRAM and partition input and no Metal5 near the
+partitions' pins. Timing is extracted, with 5% OCV and the locked
+uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow, both modes (partition / top) | 0 ns | +1.153 / +0.181 ns | antenna diodes run |
-| Hold slack, fast, func (partition / top) | 0 ns | +0.050 / +0.006 ns | antenna diodes run |
-| Core clock insertion, flat, slow | 5.1 ns | 3.802 ns | antenna diodes run, check-clocks |
-| Core clock skew, flat, slow | 0.8 ns | 0.770 ns | antenna diodes run, check-clocks |
-| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.195 / 0.313 ns | antenna diodes run, check-clocks |
-| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.384 / 0.359 ns | antenna diodes run, check-clocks |
-| Clock slew at typical (partition / top) | 150 ps | 84.5 / 62.8 ps | antenna diodes run |
-| Port skew in shift, slow (partition / top) | 1.5 ns | 0.213 / 1.208 ns | antenna diodes run |
-| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.486 / 0.515 ns | antenna diodes run, check-gray |
-| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | antenna diodes run, check-latency |
-| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | antenna diodes run (bench) |
-| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | antenna diodes run (bench) |
-| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | antenna diodes run, check-diffdelay |
-| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | antenna diodes run |
-| Cells, placed and routed (partition / top) | - | 19,430 / 90,320 | antenna diodes run |
-| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | antenna diodes run (sign-off `macros`) |
-| Partition utilization, routed | 56% | 55.6% | antenna diodes run, check-outline |
-| Channels between partitions | 40 um | 39.84 um | antenna diodes run, check-outline |
-| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | antenna diodes run |
-| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | antenna diodes run |
-| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.399% / 0.611% / 0.999% | antenna diodes run, check-ir |
-| Power on the workload run (top, partitions included) | - | 59.92 mW (partition 7.79 mW) | antenna diodes run |
-| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | antenna diodes run |
-| Line / branch coverage, top | 90% / 90% | 99.71% / 98.72% | antenna diodes run |
-| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 19 of 20 / 20 of 20) | antenna diodes run |
-| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | antenna diodes run, check-scan |
-| Control outputs unknown after reset | none | none | antenna diodes run, check-xprop |
-| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | antenna diodes run |
-| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | antenna diodes run |
-| Antenna, sign-off's `check_antennas` (partition / top) | clean | clean / clean, but blind inside the SRAMs and partitions (`tool:` rows) | antenna diodes run |
-| Antenna on the GDS, strict deck, gates over 200 (partition / top) | none over 220 | 0 / 4 gates over (271 and 265 on Metal4, two input nets of `u_lane1`), 2 at 203 stand | antenna diodes run, check-antenna |
-| DRC / LVS (partition / top) | clean | clean / clean at both levels | antenna diodes run |
+| Setup slack, slow, both modes (partition / top) | 0 ns | +1.153 / **-0.169 ns** (2 endpoints, listed in `signoff/pending`) | pin strips run |
+| Hold slack, fast, both modes (partition / top) | 0 ns | +0.050 / **-0.0005 ns** (1 endpoint, listed in `signoff/pending`) | pin strips run |
+| Core clock insertion, flat, slow | 5.1 ns | 3.933 ns | pin strips run, check-clocks |
+| Core clock skew, flat, slow | 0.8 ns | **0.836 ns** (listed in `signoff/pending`) | pin strips run, check-clocks |
+| Lane clock insertion / skew, flat, slow | 2.7 / 0.5 ns | 2.195 / 0.313 ns | pin strips run, check-clocks |
+| Fabric clock insertion / skew, slow | 2.7 / 0.5 ns | 2.391 / 0.364 ns | pin strips run, check-clocks |
+| Clock slew at typical (partition / top) | 150 ps | 84.5 / 62.9 ps | pin strips run |
+| Port skew in shift, slow (partition / top) | 1.5 ns | 0.213 / 1.251 ns | pin strips run |
+| Gray bus datapath / spread, slow | 5.0 / 1.5 ns | 0.486 / 0.536 ns | pin strips run, check-gray |
+| In-order cell latency (inside a frame / end of frame) | 20 core cycles | 13 / 18 | pin strips run, check-latency |
+| Lane throughput, `bench_lane_clocks_per_cell` | 53 at most | 53 | pin strips run (bench) |
+| Engine input, `bench_burst_cycles_per_word` | 1.0 at most | 1.0 | pin strips run (bench) |
+| Differential delay per group at 25 Mb/s | 1 ms | 1.0 ms: 90 of 90 cells delivered in order, none lost; 1.2 ms: every late cell lost 1,099.9 to 1,163.1 us after the next arrived | pin strips run, check-diffdelay |
+| Cells, synthesized (partition / top / block) | about 70,000 in the block | 13,245 / 48,633 / 101,613 | pin strips run |
+| Cells, placed and routed (partition / top) | - | 19,430 / 90,473 | pin strips run |
+| SRAMs placed (4 in each partition, 2 in the top) | 18 | 18 | pin strips run (sign-off `macros`) |
+| Partition utilization, routed | 56% | 55.6% | pin strips run, check-outline |
+| Channels between partitions | 40 um | 39.84 um | pin strips run, check-outline |
+| Die aspect | 2:1 (1.9 to 2.1) | 1.989 | pin strips run |
+| Outline, partition / die | 1,853,656 / 11,313,767 um2 (goals) | 1,853,656 / 11,313,767 um2 | pin strips run |
+| Static IR drop, partition / top / sum (worst rail) | 1.5% / 1.5% / 3% | 0.399% / 0.620% / 1.002% | pin strips run, check-ir |
+| Power on the workload run (top, partitions included) | - | 60.14 mW (partition 7.79 mW) | pin strips run |
+| Line / branch coverage, partition | 90% / 90% | 100% / 98.95% | pin strips run |
+| Line / branch coverage, top | 90% / 90% | 99.71% / 98.72% | pin strips run |
+| Mutants caught (partition / top) | locked bars | 28 of 30 / 26 of 30 (control 19 of 20 / 20 of 20) | pin strips run |
+| Scan chains shifting their patterns (partition / top) | all | 4 of 4 / 24 of 24 | pin strips run, check-scan |
+| Control outputs unknown after reset | none | none | pin strips run, check-xprop |
+| Slew / capacitance / fanout (partition) | none over | 0 / 0 / 0 pins | pin strips run |
+| Slew / capacitance / fanout (top) | none over | 0 / 0 / 0 pins | pin strips run |
+| Antenna, sign-off's `check_antennas` (partition / top) | clean | clean / clean, but blind inside the SRAMs and partitions (`tool:` rows) | pin strips run |
+| Antenna on the GDS, strict deck, gates over 200 (partition / top) | none over 220 | 0 / 2 gates at 218 on Metal4 (one input of `u_lane0`), which stand | pin strips run, check-antenna |
+| DRC / LVS (partition / top) | clean | clean / clean at both levels | pin strips run |
 
 The block has about 102,000 synthesized cells against the requirements'
 estimate of about 70,000, because the top has 48,633 against the 18,000
@@ -76,27 +79,28 @@ reset's path into the read side of the elastic buffer), the core tree has
 been built to the corrected budget, the partition's outline has been pinned
 at its RTL-freeze size, the routed top gets a setup repair by sizing, every
 SRAM and partition input has an antenna diode beside it, and both levels
-get a hold check on their routed, extracted wires. The layout of the
-antenna diodes run carries all of it:
+get a hold check on their routed, extracted wires, and the top's global
+router keeps Metal5 out of the strips at the partitions' pins. The layout
+of the partition pin strips run carries all of it:
 
 | Level or check | Verdict |
 |---|---|
 | `brx_lane` sign-off | SIGNOFF PASS, 29 checks passed |
-| `brx_top` sign-off | SIGNOFF FAIL, 29 checks passed; `macros` fails because the top was laid out against an earlier build's partition abstract (listed in `signoff/pending`) |
-| Own checks | 10 of 11 pass; `check-antenna` fails at the top (listed in `signoff/pending`) |
+| `brx_top` sign-off | SIGNOFF FAIL, 28 checks passed; `slack` fails (setup -0.169 ns at 2 endpoints, hold -0.0005 ns at 1), and `macros` failed only on a stale `signoff/pending` row, now removed |
+| Own checks | 9 of 11 pass; `check-clocks` (flat core skew 0.836 ns against 0.8) and `check-flat` (the top's setup and hold misses, read flat) fail |
 
-The partition is signed off. The top is not: its sign-off fails only on
-`macros`, because its floorplan was made with the abstract of an earlier
-build of the partition, whose obstructions differ from the final one's
-(the run record says how the top's stages met the partition's builds),
-and the strict antenna check finds two of its nets into a partition over
-the limit. Both stand in `signoff/pending` with their figures, and a
-layout run of the top from its floorplan against the final partition is
-the next work. Sign-off's antenna check stays open at both levels as a
-`tool:` row (see Building and checking), and `make check-antenna` stands
-in for it. A clean rebuild of this commit has not been run. The release bars
-(`signoff run --release`) were not run on this layout, so it carries no
-release tag.
+The partition is signed off. The top is not: it misses setup at two
+endpoints of the register bank, whose capturing branch behind the bank's
+stage gate is clocked 0.336 ns before the launching register, and hold by
+half a picosecond at one scan input of the same bank, and its flat core
+clock skew is over its limit. All three stand in `signoff/pending` with
+their figures and causes. The strict antenna check passes at both levels,
+and the top's `macros` check no longer finds a difference from the
+partition's abstract. Sign-off's antenna check stays open at both levels
+as a `tool:` row (see Building and checking), and `make check-antenna`
+stands in for it. A clean rebuild of this commit has not been run. The
+release bars (`signoff run --release`) were not run on this layout, so it
+carries no release tag.
 
 Every ECO stage of the flow ran in this layout, the top's setup sizing
 and both levels' hold check included. No ECO script or RTL patch is kept
