@@ -111,8 +111,8 @@ outside the flow.
 `make handoff`, run on the sign-off build, writes each level's views and
 reports to `build/handoff/LEVEL/`. The files below came from the build of
 the parser mend rebuild (`runs/2026-12-25-lane-parser-rebuild.rst` has
-excerpts of the reports). It was not run on the layout of the antenna
-diodes run.
+excerpts of the reports). It was not run on the layouts of the antenna
+diodes run or the partition pin strips run.
 
 | View or report | `brx_lane` | `brx_top` |
 |---|---|---|
